@@ -14,7 +14,7 @@ KIT_TCL  := flow/common/asap7.tcl
 .PHONY: slice-synth slice-floorplan slice-scan slice-pdn slice-pins \
         slice-gplace slice-stitch slice-resize slice-dplace slice-place \
         slice-report slice-check slice-cts slice-grt slice-route \
-        slice-eco slice-final slice-gds slice-abstract ci-flow test-ci-check test-flow-check
+        slice-route-spef slice-eco slice-final slice-gds slice-abstract ci-flow test-ci-check test-flow-check
 
 # ==============================================================================
 # Slice (cls_slice)
@@ -155,22 +155,31 @@ slice-route: slice-grt
 	        LOAD=flow/cls_slice/load.tcl \
 	    $(OPENROAD) $(SLICE_LOGS)/route.log flow/common/detail_route.tcl
 
+# The routed slice's parasitics, extracted in a session of their own.
+slice-route-spef: slice-route
+	$(STAGE) $(SLICE_BUILD)/route_spef.stamp $(SLICE_BUILD)/route.spef \
+	    $(SLICE_BUILD)/route.odb flow/common/extract.tcl flow/common/parasitics.tcl $(KIT_TCL) -- \
+	    env INPUT=$(SLICE_BUILD)/route.odb OUTPUT=$(SLICE_BUILD)/route.spef \
+	    $(OPENROAD) $(SLICE_LOGS)/route_spef.log flow/common/extract.tcl
+
 # The last violations are repaired on the routed database, and only the nets
-# that the repair touched are routed again.
-slice-eco: slice-route
+# that the repair touched are routed again. The margins allow for the hold
+# that a slice loses in flat timing and for the timer's spread against
+# sign-off's; clock wires to the SRAMs get a repeater beyond 45 um.
+SLICE_ECO_ENV := ECO_CLOCK_WIRE=45 ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=12
+
+slice-eco: slice-route-spef
 	$(STAGE) $(SLICE_BUILD)/eco.stamp $(SLICE_BUILD)/eco.odb \
-	    $(SLICE_BUILD)/route.odb flow/common/eco.tcl $(SLICE_LOAD) -- \
-	    $(SLICE_ROUTED) INPUT=$(SLICE_BUILD)/route.odb OUTPUT=$(SLICE_BUILD)/eco.odb \
-	        LOAD=flow/cls_slice/load.tcl \
+	    $(SLICE_BUILD)/route.odb $(SLICE_BUILD)/route.spef flow/common/eco.tcl \
+	    flow/common/parasitics.tcl $(SLICE_LOAD) -- \
+	    $(SLICE_ROUTED) INPUT=$(SLICE_BUILD)/route.odb SPEF=$(SLICE_BUILD)/route.spef \
+	        OUTPUT=$(SLICE_BUILD)/eco.odb LOAD=flow/cls_slice/load.tcl SDC=$(SLICE_SDC) $(SLICE_ECO_ENV) \
 	    $(OPENROAD) $(SLICE_LOGS)/eco.log flow/common/eco.tcl
 
-# The repair stage is not yet in the chain: on a routed database its
-# incremental global route gave every net new guides, and the detailed router
-# then started from 590,000 markers.
-slice-final: slice-route
+slice-final: slice-eco
 	$(STAGE) $(SLICE_BUILD)/final.stamp $(SLICE_BUILD)/final.odb \
-	    $(SLICE_BUILD)/route.odb flow/common/finish.tcl $(SLICE_LOAD) -- \
-	    $(SLICE_ROUTED) INPUT=$(SLICE_BUILD)/route.odb OUTPUT=$(SLICE_BUILD)/final.odb \
+	    $(SLICE_BUILD)/eco.odb flow/common/finish.tcl $(SLICE_LOAD) -- \
+	    $(SLICE_ROUTED) INPUT=$(SLICE_BUILD)/eco.odb OUTPUT=$(SLICE_BUILD)/final.odb \
 	        LOAD=flow/cls_slice/load.tcl \
 	    $(OPENROAD) $(SLICE_LOGS)/final.log flow/common/finish.tcl
 
@@ -206,7 +215,7 @@ slice-abstract: slice-$(SLICE_ABSTRACT_FROM)
 	    $(OPENROAD) $(SLICE_LOGS)/abstract.log flow/cls_slice/abstract.tcl
 	for corner in ss ff tt; do \
 	    $(STAGE) $(SLICE_VIEWS)/timing_model_$$corner.stamp $(SLICE_VIEWS)/cls_slice_$$corner.lib \
-	        $(SLICE_ABSTRACT_ODB) flow/cls_slice/timing_model.tcl $(KIT_TCL) $(SLICE_SDC) -- \
+	        $(SLICE_ABSTRACT_ODB) flow/cls_slice/timing_model.tcl $(KIT_TCL) flow/common/parasitics.tcl $(SLICE_SDC) -- \
 	        env INPUT=$(SLICE_ABSTRACT_ODB) CORNER=$$corner OUTPUT=$(SLICE_VIEWS)/cls_slice_$$corner.lib \
 	            $(SLICE_VIEW_ENV) \
 	        $(OPENROAD) $(SLICE_LOGS)/timing_model_$$corner.log flow/cls_slice/timing_model.tcl \
@@ -259,10 +268,13 @@ test-flow-check: slice-dplace
 
 .PHONY: top-synth top-floorplan top-scan top-pdn top-gplace top-stitch \
         top-resize top-dplace top-report top-place top-cts top-grt top-route \
-        top-eco top-final top-gds top-power-sources
+        top-route-spef top-eco top-final top-gds top-power-sources
 
-TOP_THREADS ?= 4
-TOP_RUN     := env THREADS=$(TOP_THREADS) $(OPENROAD)
+# Stages run on four threads, the detailed routes on eight. A thread count
+# changes the result, so each is fixed.
+TOP_THREADS       ?= 4
+TOP_ROUTE_THREADS ?= 8
+TOP_RUN           := env THREADS=$(TOP_THREADS) $(OPENROAD)
 
 # ------------------------------------------------------------------------------
 # Slice views
@@ -440,18 +452,33 @@ top-grt: top-cts
 
 top-route: top-grt
 	$(STAGE) $(TOP_BUILD)/route.stamp $(TOP_BUILD)/route.odb \
-	    $(TOP_BUILD)/grt.odb flow/common/detail_route.tcl $(TOP_TREE_LOAD) -- \
+	    $(TOP_BUILD)/grt.odb flow/spurix_cls/detail_route.tcl $(TOP_TREE_LOAD) -- \
 	    $(TOP_ROUTED) INPUT=$(TOP_BUILD)/grt.odb OUTPUT=$(TOP_BUILD)/route.odb $(TOP_TREE_ENV) \
-	        LOAD=flow/spurix_cls/load.tcl \
-	    $(OPENROAD) $(TOP_LOGS)/route.log flow/common/detail_route.tcl
+	        LOAD=flow/spurix_cls/load.tcl THREADS=$(TOP_ROUTE_THREADS) ROUTE_END_ITER=8 \
+	    $(OPENROAD) $(TOP_LOGS)/route.log flow/spurix_cls/detail_route.tcl
 
-top-eco: top-route top-final-views
+# The routed top's parasitics, extracted in a session of their own.
+top-route-spef: top-route
+	$(STAGE) $(TOP_BUILD)/route_spef.stamp $(TOP_BUILD)/route.spef \
+	    $(TOP_BUILD)/route.odb flow/common/extract.tcl flow/common/parasitics.tcl $(KIT_TCL) -- \
+	    env INPUT=$(TOP_BUILD)/route.odb OUTPUT=$(TOP_BUILD)/route.spef \
+	    $(OPENROAD) $(TOP_LOGS)/route_spef.log flow/common/extract.tcl
+
+# Repair on the routed top, as for the slice. Clock wires are left as the
+# tree's balance loop made them.
+TOP_ECO_ENV := ECO_CLOCK_WIRE=0 ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10
+
+top-eco: top-route-spef top-final-views
 	$(STAGE) $(TOP_BUILD)/eco.stamp $(TOP_BUILD)/eco.odb \
-	    $(TOP_BUILD)/route.odb flow/common/eco.tcl $(TOP_FINAL_LOAD) -- \
-	    $(TOP_ROUTED) INPUT=$(TOP_BUILD)/route.odb OUTPUT=$(TOP_BUILD)/eco.odb $(TOP_SLICE_ENV) \
-	        LOAD=flow/spurix_cls/load.tcl \
+	    $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef flow/common/eco.tcl \
+	    flow/common/parasitics.tcl $(TOP_FINAL_LOAD) -- \
+	    $(TOP_ROUTED) INPUT=$(TOP_BUILD)/route.odb SPEF=$(TOP_BUILD)/route.spef \
+	        OUTPUT=$(TOP_BUILD)/eco.odb $(TOP_SLICE_ENV) LOAD=flow/spurix_cls/load.tcl SDC=$(TOP_SDC) \
+	        $(TOP_ECO_ENV) THREADS=$(TOP_ROUTE_THREADS) \
 	    $(OPENROAD) $(TOP_LOGS)/eco.log flow/common/eco.tcl
 
+# The repair stage is not yet in the top's chain: the top's detailed route
+# takes hours here, and the repair's route repeats most of it.
 top-final: top-route top-final-views
 	$(STAGE) $(TOP_BUILD)/final.stamp $(TOP_BUILD)/final.odb \
 	    $(TOP_BUILD)/route.odb flow/common/finish.tcl $(TOP_FINAL_LOAD) -- \

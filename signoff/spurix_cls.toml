@@ -63,3 +63,27 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ==============================================================================
+# Clock-domain crossings
+# ==============================================================================
+# Both reset pins are asynchronous (Spurix-CLS architecture, resets). Each is
+# taken as data into a two-register synchronizer in the leg, whose output
+# starts the release pipeline.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_n", "ring_rst_n"]
+reason = "asynchronous reset pins, each into a two-register synchronizer clocked by its own domain"
+
+# The top's own event sender hands its counter deltas to its ring node as in
+# every slice (Spurix-CLS interface, ring section).
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_event_sender.req", "u_ring_node.ack"]
+reason = "request and acknowledge of the delta handshake, each into a two-register synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_event_sender.delta"]
+to     = ["u_ring_node.counter"]
+reason = "the delta is held from before the request until the acknowledge returns, and the ring node adds it only on the synchronized request; the hold is proved in the handover proof"

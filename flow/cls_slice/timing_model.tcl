@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source flow/common/asap7.tcl
+source flow/common/parasitics.tcl
 read_db $::env(INPUT)
 
 # One corner a session. With several loaded, the fast view would get the slow
@@ -23,8 +24,7 @@ read_sdc constraints/cls_slice_func.sdc
 
 # A routed slice is extracted. Before routing the wires are estimated.
 if {[info exists ::env(ROUTED)]} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    extract_routed
 } else {
     estimate_parasitics -placement
 }

@@ -1,32 +1,43 @@
 # ==============================================================================
-# eco.tcl                      Timing repair on the routed database
+# eco.tcl                      Timing and slew repair on the routed database
 # ==============================================================================
+# Reads the routed database with its extracted parasitics (one SPEF for each
+# corner), repairs slew, setup and hold, places only the new and resized
+# cells, takes the wires off the nets whose pins changed or moved, routes
+# those nets again on fresh global routes and leaves every other wire as it
+# was.
 
 source $::env(LOAD)
+source flow/common/parasitics.tcl
+read_routed_parasitics $::env(SPEF)
+# The ports' budgets count from the register whose clock arrives nearest the
+# mean, and the load script chose it before any wire was annotated. Read
+# again, the constraints choose it on the extracted wires, as sign-off does;
+# the lookup inputs' setup slack moved from +1.8 to -14.7 ps with that.
+read_sdc $::env(SDC)
 
 set block [ord::get_db_block]
 set report_dir [file dirname $::env(OUTPUT)]/reports
 file mkdir $report_dir
 
-# ------------------------------------------------------------------------------
-# Extraction
-# ------------------------------------------------------------------------------
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
+proc report_state {when} {
+    puts "eco: state $when"
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -digits 1
+    report_check_types -max_slew -max_capacitance -violators
+}
+report_state before
 
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
-# Each net's pins and each cell's place are noted first, so that only the
-# nets that the repair touched lose their wires.
+# Each cell's place and master and each net's pins are noted first, so that
+# only the nets that the repair touched lose their wires.
 proc snapshot {} {
     set state {}
     foreach inst [[ord::get_db_block] getInsts] {
-        dict set state inst:[$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+        dict set state inst:[$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
     }
     foreach net [[ord::get_db_block] getNets] {
         dict set state net:[$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
@@ -36,10 +47,33 @@ proc snapshot {} {
 
 set before [snapshot]
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 5
+
+# Clock nets: long leaf wires to the SRAMs' clock pins get repeaters. A level
+# whose tree was balanced by hand gives 0 and keeps its clock wires.
+if {$::env(ECO_CLOCK_WIRE) > 0} {
+    repair_clock_nets -max_wire_length $::env(ECO_CLOCK_WIRE)
+}
+# Slew and capacitance on the extracted wires, then setup and hold. The
+# margins cover the difference between this session's timer and sign-off's.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 global_connect
+
+# Only new and resized cells move: every other cell is locked meanwhile.
+set locked {}
+foreach inst [$block getInsts] {
+    set key inst:[$inst getName]
+    if {[dict exists $before $key] && [$inst getPlacementStatus] eq "PLACED"} {
+        set was [dict get $before $key]
+        if {[lindex $was 2] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+}
 detailed_placement -max_displacement {40 60}
+foreach inst $locked { $inst setPlacementStatus PLACED }
 set after [snapshot]
 
 set touched {}
@@ -55,26 +89,23 @@ dict for {key value} $after {
     }
 }
 set touched [lsort -unique $touched]
+set destroyed 0
 foreach net $touched {
     if {[$net isSpecial]} continue
     set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
 }
-puts "eco: [llength $touched] nets rerouted"
-# The repair buffers crowd a few global cells next to the SRAM pins, which
-# the detailed router can still resolve, so congestion does not stop here.
-global_route -end_incremental -allow_congestion \
-    -congestion_report_file $report_dir/congestion_eco.rpt
+puts "eco: [llength $touched] nets touched, $destroyed wires taken off"
+global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
 
 # ------------------------------------------------------------------------------
 # Routing of the touched nets
 # ------------------------------------------------------------------------------
 set_thread_count $::env(THREADS)
 detailed_route -output_drc $report_dir/eco_drc.rpt -or_seed 1 -verbose 1
-
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
+check_antennas
 
 write_db $::env(OUTPUT)

@@ -1,0 +1,62 @@
+.. =====================================================================
+.. top_route.rst
+.. Top global and detailed routing, A0
+.. =====================================================================
+
+=======================================
+Run record: top routing, A0
+=======================================
+
+1 Global routing
+================
+
+The tree of run 6 (``top_clock.rst``) was built again from the placed top
+with the same flow and gave the same figures (setup -98.5 ps, hold -0.7 ps,
+TNS -1,824.8 ps). Global routing then ran to the end in 40 minutes, with no
+overflow after its extra iterations (M4 at 26.5% of its tracks, the busiest
+layer; 687,392 um of wire).
+
+========================================  ==========  =========
+Step                                      Setup (ps)  Hold (ps)
+========================================  ==========  =========
+first setup repair (277 endpoints)        -173.9 to   n/a
+                                          -139.4
+hold repair (541 endpoints, 798 buffers,  n/a         -40.4 to
+about 30 minutes on one thread)                       margin
+second setup repair (91 endpoints)        -141.2 to   n/a
+                                          -121.1
+end of stage                              -121.1      -36.2
+========================================  ==========  =========
+
+The three endpoints left in setup are scan inputs of the crossbar's key
+registers (the worst ``u_crossbar/lk_key[611]/SI``), which the flow times at
+the core period because it leaves ``scan_en`` free; sign-off holds
+``scan_en`` at 0 in the functional mode and times shift at 10 ns. The hold
+figure at the end is that of the cells that the second repair and its
+legalization moved, and was left to sign-off.
+
+2 Detailed routing
+==================
+
+The first detailed route ran its passes as below and was stopped in its
+ninth pass, because its last markers did not move and each pass then took
+five minutes on one thread:
+
+====  ==========  =======
+Pass  Markers     Minutes
+====  ==========  =======
+0     12,833      23.1
+1     1,916       28.0
+2     1,299       10.5
+3     109         5.5
+4     54          2.4
+5     35          4.7
+6     28          5.2
+7     28          5.2
+====  ==========  =======
+
+The report of pass 5 names 28 metal-spacing markers: 13 against the slices'
+obstructions (on two nets at slice pins), 12 against the supply grid (scan
+enable tree nets and two ring clock delay nets) and 3 between signal nets.
+The stage now ends after the 8th pass (``flow/spurix_cls/detail_route.tcl``)
+and leaves the rest to the report and to sign-off's routing check.
