@@ -165,8 +165,12 @@ slice-route-spef: slice-route
 # The last violations are repaired on the routed database, and only the nets
 # that the repair touched are routed again. The margins allow for the hold
 # that a slice loses in flat timing and for the timer's spread against
-# sign-off's; clock wires to the SRAMs get a repeater beyond 45 um.
-SLICE_ECO_ENV := ECO_CLOCK_WIRE=45 ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=12
+# sign-off's. The stage is not yet in the chain: its first run also buffered
+# the long clock wires to the SRAMs, which took 95 ps out of the slice's
+# clock latency after the timing repair had been judged on the old tree, and
+# sign-off then found setup at -31.9 ps (see runs/slice_eco.rst). Clock
+# wires are now left alone (ECO_CLOCK_WIRE=0).
+SLICE_ECO_ENV := ECO_CLOCK_WIRE=0 ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=12
 
 slice-eco: slice-route-spef
 	$(STAGE) $(SLICE_BUILD)/eco.stamp $(SLICE_BUILD)/eco.odb \
@@ -176,10 +180,10 @@ slice-eco: slice-route-spef
 	        OUTPUT=$(SLICE_BUILD)/eco.odb LOAD=flow/cls_slice/load.tcl SDC=$(SLICE_SDC) $(SLICE_ECO_ENV) \
 	    $(OPENROAD) $(SLICE_LOGS)/eco.log flow/common/eco.tcl
 
-slice-final: slice-eco
+slice-final: slice-route
 	$(STAGE) $(SLICE_BUILD)/final.stamp $(SLICE_BUILD)/final.odb \
-	    $(SLICE_BUILD)/eco.odb flow/common/finish.tcl $(SLICE_LOAD) -- \
-	    $(SLICE_ROUTED) INPUT=$(SLICE_BUILD)/eco.odb OUTPUT=$(SLICE_BUILD)/final.odb \
+	    $(SLICE_BUILD)/route.odb flow/common/finish.tcl $(SLICE_LOAD) -- \
+	    $(SLICE_ROUTED) INPUT=$(SLICE_BUILD)/route.odb OUTPUT=$(SLICE_BUILD)/final.odb \
 	        LOAD=flow/cls_slice/load.tcl \
 	    $(OPENROAD) $(SLICE_LOGS)/final.log flow/common/finish.tcl
 

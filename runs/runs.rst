@@ -50,4 +50,6 @@ commit ``11f2963`` with the slice's own abstract. Run 7 was made after commit
 slice's full sign-off run, timing from extracted parasitics) and run 13 with
 that of commit ``a68f060``. Hold is the
 worst hold slack at FF; the DRC column counts the detailed router's own
-markers.
+markers. The slack of run 11 was read after an extraction in the same
+session, which never reached the timer (``slice_eco.rst``, section 4), so it
+has no wire in it; run 12 is sign-off's, from SPEF.

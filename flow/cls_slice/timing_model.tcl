@@ -24,7 +24,7 @@ read_sdc constraints/cls_slice_func.sdc
 
 # A routed slice is extracted. Before routing the wires are estimated.
 if {[info exists ::env(ROUTED)]} {
-    extract_routed
+    extract_routed [file rootname $::env(OUTPUT)].spef $corner
 } else {
     estimate_parasitics -placement
 }

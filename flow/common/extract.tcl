@@ -7,5 +7,4 @@
 source flow/common/asap7.tcl
 source flow/common/parasitics.tcl
 read_db $::env(INPUT)
-extract_routed
-write_spef $::env(OUTPUT)
+extract_routed $::env(OUTPUT) {}

@@ -28,12 +28,19 @@ proc apply_kit_cut_resistance {} {
 
 # Extraction for a session that routes no more: the extractor rewrites the
 # nets' wires into its own order, which a later detailed route in the same
-# session misreads, so a session that routes reads SPEF instead.
-proc extract_routed {} {
+# session misreads, so a session that routes reads SPEF instead. The
+# extractor's result does not reach the timer by itself (a slice's mean clock
+# arrival stayed at 183.2 ps, as with no wires at all), so it is written to
+# the SPEF file given and read back for each corner named (280.1 ps then).
+proc extract_routed {spef corners} {
     global platform_dir
     apply_kit_cut_resistance
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+    if {[llength $corners]} {
+        read_routed_parasitics $spef $corners
+    }
 }
 
 # The same parasitics for every corner of the session. Read once, they would
