@@ -272,7 +272,7 @@ test-flow-check: slice-dplace
 
 .PHONY: top-synth top-floorplan top-scan top-pdn top-gplace top-stitch \
         top-resize top-dplace top-report top-place top-cts top-grt top-route \
-        top-route-spef top-eco top-final top-gds top-power-sources
+        top-route-spef top-eco top-final top-gds top-picture top-power-sources
 
 # Stages run on four threads, the detailed routes on eight. A thread count
 # changes the result, so each is fixed.
@@ -485,9 +485,9 @@ top-eco: top-route-spef top-final-views
 # takes hours here, and the repair's route repeats most of it.
 top-final: top-route top-final-views
 	$(STAGE) $(TOP_BUILD)/final.stamp $(TOP_BUILD)/final.odb \
-	    $(TOP_BUILD)/route.odb flow/common/finish.tcl $(TOP_FINAL_LOAD) -- \
+	    $(TOP_BUILD)/route.odb flow/common/finish.tcl flow/spurix_cls/load_final.tcl $(TOP_FINAL_LOAD) -- \
 	    $(TOP_ROUTED) INPUT=$(TOP_BUILD)/route.odb OUTPUT=$(TOP_BUILD)/final.odb $(TOP_SLICE_ENV) \
-	        LOAD=flow/spurix_cls/load.tcl \
+	        LOAD=flow/spurix_cls/load_final.tcl \
 	    $(OPENROAD) $(TOP_LOGS)/final.log flow/common/finish.tcl
 
 top-gds: top-final
@@ -495,6 +495,11 @@ top-gds: top-final
 	    $(TOP_BUILD)/final.def $(TOP_SLICE_LEF) $(TOP_SLICE_DIR)/final.gds flow/common/stream.sh -- \
 	    flow/common/stream.sh spurix_cls $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds \
 	        $(TOP_SLICE_LEF) $(TOP_SLICE_DIR)/final.gds
+
+# The routed top's picture in runs/ is drawn from its GDS, slices included.
+top-picture: top-gds
+	$(PYTHON_EXE) flow/common/layout_gds.py $(TOP_BUILD)/final.gds \
+	    runs/spurix_cls-$(REV)-routed.png 720
 
 # ==============================================================================
 # Sign-off

@@ -60,3 +60,24 @@ obstructions (on two nets at slice pins), 12 against the supply grid (scan
 enable tree nets and two ring clock delay nets) and 3 between signal nets.
 The stage now ends after the 8th pass (``flow/spurix_cls/detail_route.tcl``)
 and leaves the rest to the report and to sign-off's routing check.
+
+The route was then run again from the same global route with the bound of
+eight passes, on eight threads. Its passes repeated the first run's figures
+to pass 7 (12,833, 1,916, 1,299, 109, 54, 35, 28, 28 markers). The router
+still ran one more pass, its first on stubborn tiles, which took 23 minutes
+and 28 GB and left 16 markers. The whole route took 1 h 42 min.
+
+3 Final database
+================
+
+The tree's balance buffers and their nets had been given the same names
+(``delaybuf_0_clk_delay1``), so the first final netlist could not be read:
+
+.. code-block:: text
+
+   ERROR: Cannot add cell `\delaybuf_0_clk_delay1' because a signal with the
+   same name was already created
+
+The final stage now opens the top through ``flow/spurix_cls/load_final.tcl``,
+which gives each such net the suffix ``_net`` (25 nets), before fill and the
+views are written.
