@@ -41,6 +41,14 @@ No.  Level       Rev  Stage reached     WNS (ps)  TNS (ps)  Hold      Overflow  
                       (final, fill)
 13   spurix_cls  a0   clock tree        -98.5     -1,824.8  -0.7      n/a       n/a    n/a         top_clock.rst
                       (run 6)
+14   spurix_cls  a0   global route      -121.1    -314.5    -36.2     0         n/a    n/a         top_route.rst
+                      (scan inputs)
+15   spurix_cls  a0   detailed route    n/a       n/a       n/a       0         16     n/a         top_route.rst
+                      (9 passes)
+16   cls_slice   a0   sign-off after    -31.9     n/a       -11.0     0         4      4,371 um2   slice_eco.rst
+                      routed repair
+17   spurix_cls  a0   sign-off          -122.3    n/a       -9.4      0         16     see run     top_route.rst
+                      (final, fill)                                                    record
 ===  ==========  ===  ================  ========  ========  ========  ========  =====  ==========  ==========================
 
 Runs 1 to 4 were made at commit ``119cfa2`` of the flow, run 5 on the flow
@@ -52,4 +60,7 @@ that of commit ``a68f060``. Hold is the
 worst hold slack at FF; the DRC column counts the detailed router's own
 markers. The slack of run 11 was read after an extraction in the same
 session, which never reached the timer (``slice_eco.rst``, section 4), so it
-has no wire in it; run 12 is sign-off's, from SPEF.
+has no wire in it; run 12 is sign-off's, from SPEF. Runs 14 to 17 were made
+with the flow of commits ``dcedbd4`` to ``665aa80``; run 12 was repeated on the
+slice of commit ``665aa80`` and gave the same figures. The global-route setup
+of run 14 is on scan inputs that the flow times at the core period.

@@ -81,3 +81,32 @@ The tree's balance buffers and their nets had been given the same names
 The final stage now opens the top through ``flow/spurix_cls/load_final.tcl``,
 which gives each such net the suffix ``_net`` (25 nets), before fill and the
 views are written.
+
+4 Sign-off
+==========
+
+The full ``signoff`` run of the top (both modes, SS, TT and FF, patience 3)
+ran on the final database of commit ``665aa80``. Its failing items:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.1223 ns (at least 0), u_update_front/up_data[23]$_DFFE_PP_/QN
+        to g_slice[5].u_slice/up_data[23]; 144 of 7238 endpoints miss
+   fail hold/func/SS: -0.057119 ns (at least 0), g_slice[1].u_slice/rs_rule[10]
+        to u_result_return/received_result[51]$_DFF_P_/D; 49 of 7236 endpoints miss
+   fail hold/func/FF: -0.009415 ns (at least 0); 17 of 7236 endpoints miss
+   fail slew/func/SS: 100 pins over; worst u_result_return/received_result[161]$_DFF_P_/D 0.7753 ns
+   fail drop/VSS: 8.5319 % (at most 2), 59.7 mV at wire12801 (326.808, 144.72)
+   fail rules/Metal_Spacing/M3: 2, M5: 11, M6: 2
+
+The top's tree was balanced to the slice's views from global routing, with a
+mean clock arrival of 337.4 ps at SS. The final slice's views give 280.1 ps,
+so the slices' registers launch and capture about 55 ps earlier than the
+balance allowed for: setup misses into the slices and hold misses out of
+them. The next tree takes the final views (``TOP_TREE_FROM=final``), now
+that the slice is routed, and the repair stage on the routed top is then
+run. The slew misses are long nets that no repair has seen since global
+routing. The VSS drop was not read further in this run.
+
+Clock skew and slew at the top, rtl, equiv, crossings, lvs, grid, power and
+the scan shift simulation of the final netlist (10 of 10 chains) pass.

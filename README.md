@@ -11,54 +11,68 @@ ASAP7 at a 941 ps core clock (1.0627 GHz) at SS, in two revisions, A0 and B0.
 
 ![Routed slice, A0, M3 to M6](runs/cls_slice-a0-routed.png)
 
+![Routed top, A0, with its six slices](runs/spurix_cls-a0-routed.png)
+
 The specification is in `doc/plan.rst`, the ports, registers and cycle
 behaviour in `doc/interface.rst`, the review findings in
 `doc/design_review.rst` and the integration notes in `doc/integration.rst`.
 
 ## Status
 
-The design is **not signed off**. The slice (A0) is routed to GDS and its
-full `signoff` run ends in SIGNOFF OPEN: every check passes except those
-listed in `signoff/pending` (setup -15.9 ps and hold -13.7 ps, slew on 20
-pins, clock slew on 16 pins, 4 router markers, and register matching in the
-rtl check). The top is placed in both revisions; its clock tree, routing,
-GDS and sign-off run, the B0 slice's routing, and flat timing are still to
-come. The RTL is frozen at commit `5b0ca3a` (see below).
+The design is **not signed off**. Both levels of A0 are routed to GDS by
+`make`, and each level's full `signoff` run, in both modes at SS, TT and FF,
+ends open: the slice in SIGNOFF OPEN, the top with the misses listed in
+`signoff/pending` (setup, hold, slew, VSS drop and 15 spacing markers at the
+top, and the slice's run not passing). Every miss has a row in `signoff/pending` with its figure and
+cause. The B0 slice is placed but not routed, and the B0 top is placed. The
+RTL is frozen at commit `5b0ca3a` (see below).
 
-Sign-off figures come from the slice's run on the flow of commit `a68f060`
-(recorded in `runs/signoff.csv`), placement figures from the runs named in
-`runs/runs.rst`, and bench figures from the bench of commit `5d98ab2`.
+Sign-off figures come from the runs made with the flow of commit `665aa80`
+(slice and top, recorded in `runs/signoff.csv`), placement figures from the
+runs named in `runs/runs.rst`, and bench figures from the bench of commit
+`5d98ab2`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, slice A0 | WNS >= 0 at 941 ps | -15.9 ps routed, extracted (46 endpoints) | signoff, run 11 |
-| Hold, slice A0 | >= 0 | -13.7 ps at FF (4 scan endpoints) | signoff |
-| Setup at SS, top A0 / B0 | WNS >= 0 | +31.8 / +37.2 ps placed, slice views, ideal clocks | runs 6, 7 |
-| Setup at SS, slice B0 | WNS >= 0 | +16.4 ps placed, ideal clocks | run 4 |
+| Setup at SS, slice A0 | WNS >= 0 at 941 ps | -15.9 ps (46 endpoints, lookup inputs) | signoff, run 12 |
+| Hold, slice A0 | >= 0 | -13.7 ps at FF (4 scan endpoints) | signoff, run 12 |
+| Setup at SS, top A0 | WNS >= 0 | -122.3 ps (144 endpoints, into the far slices) | signoff, run 17 |
+| Hold, top A0 | >= 0 | -57.1 ps at SS, -9.4 ps at FF (slice outputs) | signoff, run 17 |
+| Setup at SS, top B0 / slice B0 | WNS >= 0 | +37.2 / +16.4 ps placed, ideal clocks | runs 7, 4 |
 | Lookups per cycle, four ports to four slices | >= 3.99 | 4.000 | bench `workload` |
 | Key-to-result latency | <= 22 cycles | 19 | bench `workload` |
 | Slice utilization A0 | 46% | 41.0% routed (cells over core less macros) | `make check-own` |
-| SLVT share, slice A0 / top A0 | <= 25% | 18.2% routed / 0.0% placed | `make check-own` |
+| SLVT share, slice A0 / top A0 | <= 25% | 18.2% / 1.5% routed | `make check-own` |
 | Channels between slices | <= 12 um | 11.964 um | `make check-own`, run 7 |
-| Static IR drop, slice | 1.0% | 0.19% | signoff ir |
-| Clock slew at TT, slice | <= 60 ps | 76.4 ps on 16 pins | signoff clocks |
-| DRC and LVS, slice | clean | drc 0 (26,964 stock markers), lvs pass | signoff |
+| Static IR drop, slice / top | 1.0% / 2.0% | 0.19% / VSS 8.53% (VDD passes) | signoff ir, runs 12, 17 |
+| Clock slew at TT, slice / top | <= 60 ps | 76.4 ps on 16 pins / passes | signoff clocks |
+| Slew, slice / top | <= 320 ps | 20 pins up to 516 ps / 100 pins up to 775 ps | signoff electrical |
+| DRC and LVS, slice | clean | drc 0 (stock markers aside), lvs pass | signoff |
+| Router markers, slice / top | 0 | 4 / 16 (sign-off: M4 4 / M3 2, M5 11, M6 2) | runs 12, 15, 17 |
+| Flat timing, func at SS | WNS >= 0 | setup -159.3 ps, hold -73.2 ps | `make flat-timing` |
 | Cells, slice / top | estimate 25,000 / 14,000 | 26,049 / 18,057 at synthesis | runs 2, 5 |
 | Bench coverage, lines / branches | >= 90% | 100% / 100% | signoff coverage |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 at both levels | signoff mutants |
-| Scan chains, slice A0 final netlist | every chain shifts | 10 of 10 | `make scan-sim` |
+| Scan chains, final netlists of slice and top | every chain shifts | 10 of 10 at each level | `make scan-sim` |
 
 Closed: the specification, reference model and testbench (design, bench,
 coverage and mutants pass at both levels), placement of both levels in both
-revisions, the slice's clock tree, routing, fill and GDS in A0 with drc,
-lvs, grid, ir, power, gatesim, equiv, crossings and the timing checks that
-pass, the handover proof, the four-state reset check, the scan shift
-simulation of the final slice, and the own utilization, SLVT and channel
-checks. Open: the items in `signoff/pending`, the repair stage on the routed
-database (its incremental global route gave every net new guides), the top's
-clock tree (balanced to the slices' registers at the mean of SS and FF),
-routing, GDS and sign-off, the B0 slice's routing, flat timing and the IR
-split between the levels.
+revisions, clock trees, routing, fill and GDS of both levels in A0, with
+lvs, grid, power, gatesim, equiv, rtl (top), crossings, clocks (top) and
+the timing checks that pass, the handover proof, the four-state reset
+check, the scan shift simulation of both final netlists, and the own
+utilization, SLVT and channel checks.
+
+Open: the items in `signoff/pending`. The repair stage on the routed
+database (`make slice-eco`, `make top-eco`) is written and ran once on the
+slice, where its clock-wire repair made setup worse (`runs/slice_eco.rst`);
+it is out of both chains. The top's tree was balanced to the slice's
+global-route views, about 55 ps later than the final slice, which is the
+main cause of the top's setup and hold misses. The global-route and tree
+stages read the constraints before their parasitics, so their port budgets
+count from a different register than sign-off's. The B0 slice's routing and
+the B0 top are still to come. Flat timing has run and fails (see the table
+and `signoff/pending`).
 
 ### RTL freeze
 
