@@ -20,15 +20,17 @@ behaviour in `doc/interface.rst`, the review findings in
 ## Status
 
 The design is **not signed off**. Both levels of A0 are routed to GDS by
-`make`, and each level's full `signoff` run, in both modes at SS, TT and FF,
-ends open: the slice in SIGNOFF OPEN, the top with the misses listed in
-`signoff/pending` (setup, hold, slew, VSS drop and 15 spacing markers at the
-top, and the slice's run not passing). Every miss has a row in `signoff/pending` with its figure and
-cause. The B0 slice is placed but not routed, and the B0 top is placed. The
+`make`. The slice's full `signoff` run, in both modes at SS, TT and FF, ends
+in SIGNOFF OPEN. The top's full run was stopped in its drc check (121 of
+about 540 windows in 33 minutes) after every other check had reported, so
+it has no verdict or record yet (`runs/spurix_cls-a0-signoff.txt`); its
+other checks fail on setup, hold, slew, the VSS drop and 15 spacing markers.
+Every miss has a row in `signoff/pending` with its figure and cause. The B0 slice is placed but not routed, and the B0 top is placed. The
 RTL is frozen at commit `5b0ca3a` (see below).
 
 Sign-off figures come from the runs made with the flow of commit `665aa80`
-(slice and top, recorded in `runs/signoff.csv`), placement figures from the
+(the slice's recorded in `runs/signoff.csv`, the top's in
+`runs/spurix_cls-a0-signoff.txt`), placement figures from the
 runs named in `runs/runs.rst`, and bench figures from the bench of commit
 `5d98ab2`.
 
@@ -63,7 +65,8 @@ the timing checks that pass, the handover proof, the four-state reset
 check, the scan shift simulation of both final netlists, and the own
 utilization, SLVT and channel checks.
 
-Open: the items in `signoff/pending`. The repair stage on the routed
+Open: the items in `signoff/pending`, and the top's drc check, which the
+stopped run did not finish. The repair stage on the routed
 database (`make slice-eco`, `make top-eco`) is written and ran once on the
 slice, where its clock-wire repair made setup worse (`runs/slice_eco.rst`);
 it is out of both chains. The top's tree was balanced to the slice's
