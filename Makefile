@@ -285,11 +285,12 @@ TOP_RUN           := env THREADS=$(TOP_THREADS) $(OPENROAD)
 # ------------------------------------------------------------------------------
 # The top reads the hardened slice as its abstract. Up to detailed placement
 # its clocks are ideal, and so are those of the views that it places with,
-# which come from the placed slice. The tree and routing take the views of the
-# globally routed slice, so that the top need not wait for the slice's
-# detailed routing, and the repair on the routed top and everything after it
-# take the final views. Synthesis always takes the A0 views, so both
-# revisions share one netlist.
+# which come from the placed slice. The tree, routing and everything after
+# them take the final slice's views. A tree balanced to the globally routed
+# slice's views (TOP_TREE_FROM=grt, 337.4 ps mean arrival at SS) clocked the
+# top's registers about 55 ps late against the final slice (280.1 ps), which
+# sign-off then read as setup and hold misses across the spine. Synthesis
+# always takes the A0 views, so both revisions share one netlist.
 TOP_PLACE_FROM   ?= dplace
 TOP_PLACE_DIR    ?= build/cls_slice-$(REV)/$(TOP_PLACE_FROM)
 TOP_SLICE_DIR    ?= build/cls_slice-$(REV)
@@ -300,8 +301,8 @@ TOP_PLACE_VIEWS  := $(TOP_PLACE_DIR)/cls_slice.lef $(TOP_PLACE_DIR)/cls_slice_ss
 TOP_PLACE_ENV    := SLICE_LEF=$(TOP_PLACE_DIR)/cls_slice.lef \
                     SLICE_LIB_SS=$(TOP_PLACE_DIR)/cls_slice_ss.lib \
                     SLICE_LIB_FF=$(TOP_PLACE_DIR)/cls_slice_ff.lib
-TOP_TREE_FROM    ?= grt
-TOP_TREE_DIR     ?= build/cls_slice-$(REV)/$(TOP_TREE_FROM)
+TOP_TREE_FROM    ?= final
+TOP_TREE_DIR     ?= build/cls_slice-$(REV)$(if $(filter final,$(TOP_TREE_FROM)),,/$(TOP_TREE_FROM))
 TOP_TREE_VIEWS   := $(TOP_TREE_DIR)/cls_slice.lef $(TOP_TREE_DIR)/cls_slice_ss.lib \
                     $(TOP_TREE_DIR)/cls_slice_ff.lib
 TOP_TREE_ENV     := SLICE_LEF=$(TOP_TREE_DIR)/cls_slice.lef \

@@ -46,8 +46,11 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # ------------------------------------------------------------------------------
 # The slices' supply pins are their M6 straps. pdngen packs V6 cuts 34 nm
 # apart, under the 45 nm that the rule deck asks for, so the pitch is set.
+# The halo is half a row pitch. With 1.08 um the top grid dropped the M2 to
+# M7 vias of the last VSS rail under the slices (y 144.72 um: 11 of 72 left),
+# and that rail's row read 8.5% of drop in sign-off.
 define_pdn_grid -macro -name slices -cells cls_slice -voltage_domains CORE \
-    -halo {1.08 1.08 1.08 1.08}
+    -halo {0.54 0.54 0.54 0.54}
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
