@@ -170,7 +170,7 @@ slice-route-spef: slice-route
 # clock latency after the timing repair had been judged on the old tree, and
 # sign-off then found setup at -31.9 ps (see runs/slice_eco.rst). Clock
 # wires are now left alone (ECO_CLOCK_WIRE=0).
-SLICE_ECO_ENV := ECO_CLOCK_WIRE=0 ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=12
+SLICE_ECO_ENV := ECO_CLOCK_WIRE=0 ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=12 ROUTE_END_ITER=12
 
 slice-eco: slice-route-spef
 	$(STAGE) $(SLICE_BUILD)/eco.stamp $(SLICE_BUILD)/eco.odb \
@@ -471,7 +471,7 @@ top-route-spef: top-route
 
 # Repair on the routed top, as for the slice. Clock wires are left as the
 # tree's balance loop made them.
-TOP_ECO_ENV := ECO_CLOCK_WIRE=0 ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10
+TOP_ECO_ENV := ECO_CLOCK_WIRE=0 ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 ROUTE_END_ITER=8
 
 top-eco: top-route-spef top-final-views
 	$(STAGE) $(TOP_BUILD)/eco.stamp $(TOP_BUILD)/eco.odb \

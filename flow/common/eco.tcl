@@ -104,8 +104,15 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_eco
 # ------------------------------------------------------------------------------
 # Routing of the touched nets
 # ------------------------------------------------------------------------------
+# A bound on the router's passes (ROUTE_END_ITER) keeps it from re-checking
+# the whole block for dozens of passes over a few markers that do not move:
+# the slice's first repair run took 64 passes and 1 h 45 min for its last 4.
 set_thread_count $::env(THREADS)
-detailed_route -output_drc $report_dir/eco_drc.rpt -or_seed 1 -verbose 1
+set end_iter {}
+if {[info exists ::env(ROUTE_END_ITER)]} {
+    set end_iter [list -droute_end_iter $::env(ROUTE_END_ITER)]
+}
+detailed_route -output_drc $report_dir/eco_drc.rpt -or_seed 1 -verbose 1 {*}$end_iter
 check_antennas
 
 write_db $::env(OUTPUT)
