@@ -450,9 +450,9 @@ top-cts: top-dplace top-tree-views
 
 top-grt: top-cts
 	$(STAGE) $(TOP_BUILD)/grt.stamp $(TOP_BUILD)/grt.odb \
-	    $(TOP_BUILD)/cts.odb flow/common/global_route.tcl $(TOP_TREE_LOAD) -- \
+	    $(TOP_BUILD)/cts.odb flow/common/global_route.tcl flow/spurix_cls/load_grt.tcl $(TOP_TREE_LOAD) -- \
 	    $(TOP_ROUTED) INPUT=$(TOP_BUILD)/cts.odb OUTPUT=$(TOP_BUILD)/grt.odb $(TOP_TREE_ENV) \
-	        LOAD=flow/spurix_cls/load.tcl TOP_LAYER=M7 \
+	        LOAD=flow/spurix_cls/load_grt.tcl TOP_LAYER=M7 \
 	    $(OPENROAD) $(TOP_LOGS)/grt.log flow/common/global_route.tcl
 
 top-route: top-grt

@@ -49,6 +49,11 @@ No.  Level       Rev  Stage reached     WNS (ps)  TNS (ps)  Hold      Overflow  
                       routed repair
 17   spurix_cls  a0   sign-off          -122.3    n/a       -9.4      0         16     see run     top_route.rst
                       (final, fill)                                                    record
+18   spurix_cls  a0   clock tree        -56.5     -1,773.5  -3.8      n/a       n/a    n/a         top_route.rst
+                      (final views)
+19   spurix_cls  a0   global route      n/a       n/a       n/a       n/a       n/a    n/a         top_route.rst
+                      (stopped,
+                      GRT-0232)
 ===  ==========  ===  ================  ========  ========  ========  ========  =====  ==========  ==========================
 
 Runs 1 to 4 were made at commit ``119cfa2`` of the flow, run 5 on the flow
@@ -62,5 +67,8 @@ markers. The slack of run 11 was read after an extraction in the same
 session, which never reached the timer (``slice_eco.rst``, section 4), so it
 has no wire in it; run 12 is sign-off's, from SPEF. Runs 14 to 17 were made
 with the flow of commits ``dcedbd4`` to ``665aa80``; run 12 was repeated on the
-slice of commit ``665aa80`` and gave the same figures. The global-route setup
+slice of commit ``665aa80`` and gave the same figures. Run 17's full
+sign-off, drc included, was made on the build of commit ``20fcd77``, and runs
+18 and 19 with the flow of commit ``4387da5``; run 18's hold is the stage's
+worst over both corners. The global-route setup
 of run 14 is on scan inputs that the flow times at the core period.

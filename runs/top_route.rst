@@ -110,3 +110,69 @@ routing. The VSS drop was not read further in this run.
 
 Clock skew and slew at the top, rtl, equiv, crossings, lvs, grid, power and
 the scan shift simulation of the final netlist (10 of 10 chains) pass.
+
+5 Full sign-off run and the causes behind it
+============================================
+
+The same final database (the build of commit ``20fcd77``, whose top flow is
+that of ``665aa80``) was signed off in full in a checkout of that commit with
+a copy of its build, and recorded (``runs/signoff.csv``). The verdict was
+SIGNOFF FAIL. Beside the items above, drc reported in 105 minutes on 539 of
+the die's 2,695 windows:
+
+.. code-block:: text
+
+   fail rule/M5.AUX.3: 8 of 'M5 may not bend' at (251.28, 145.24) in spurix_cls ...
+   fail rule/M6.S.1: 4 of 'Min. vertical spacing between M6 : 32nm' at (78.30, 110.13) ...
+   fail rule/V6.S.1-2-3: 41769 of 'Min. spacing between V6 : 45nm' at (229.30, 133.38) ...
+   fail cls_slice: no run of its own has judged this GDS; see 'signoff help levels'
+
+The copy of the build held no sign-off run of the slice, which is why
+levels failed; run alone with the slice's run beside it, levels read OPEN.
+The IR split (``make check-own LEVEL=spurix_cls``) then read VSS 8.54%
+(0.19% in the slice, 8.35% at the top) against 3%, and VDD 1.94%.
+
+Causes, read from the run's files:
+
+- The VSS drop lies along one row, the last one below the slices
+  (y 144.72 um, 2,501 of its pins over 10 mV, x 57 to 615 um). The grid
+  stage's halo of 1.08 um round the slices had dropped 61 of the 72 M2-to-M7
+  via stacks on that row's VSS rail, so the row was fed along its thin rails.
+  A halo of 0.54 um keeps all 72 (counted on a trial grid), and the VDD rail
+  below it keeps its 72 as before.
+- The V6 markers lie in the same via stacks across the leg and the spine:
+  pdngen packed the V6 cuts 34 nm apart. With a cut pitch of 78 nm on the
+  M2-to-M7 connection each stack has seven V6 cuts 46 nm apart.
+- The M5 and M6 markers are the router's own, left when it stopped.
+
+6 Rebuild with the final slice views
+====================================
+
+The tree was built again from the final slice's views, with the halo
+change. Its balance loop ended at (``flow/spurix_cls/cts.tcl``):
+
+.. code-block:: text
+
+   balance clk at ss: slice pins 519.9 ps, slice registers 800.0 ps, top registers 816.6 ps
+   balance clk at ff: slice pins 334.9 ps, slice registers 511.4 ps, top registers 485.5 ps
+   [INFO RSZ-0032] Inserted 3543 hold buffers.
+   worst slack max -56.5
+   worst slack min -3.8
+
+against -98.5 ps and 4,329 hold buffers on the global-route views. The
+global-route stage then stopped in its second setup repair:
+
+.. code-block:: text
+
+   [INFO RSZ-0032] Inserted 1609 hold buffers.
+   worst slack max -186.2
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+   Error: global_route.tcl, 40 GRT-0232
+
+The repair reroutes each net that it changes, and the reroute found three
+gcells with an overflow of one track (``congestion.rpt``), in the row below
+the slices' south-edge pins at x 403, 531 and 659 um. The top's global-route
+stage now opens the database through ``flow/spurix_cls/load_grt.tcl``, which
+lets every global route of the stage end with overflow, and its last
+congestion report says whether any is left for the detailed router. The
+grid's V6 pitch went into the same rebuild.

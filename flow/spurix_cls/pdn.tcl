@@ -36,7 +36,9 @@ add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch $m9_pitch \
     -spacing [expr {$m9_pitch / 2 - 1.6}] -offset 1.7
 
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# The deck wants 45 nm between V6 cuts, and pdngen packs them 34 nm apart
+# (41,769 V6.S.1-2-3 markers in sign-off's drc); a 78 nm pitch keeps 46.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 # Stock M8 to M9 via arrays fail the wire check on the stream-out.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114

@@ -21,16 +21,19 @@ behaviour in `doc/interface.rst`, the review findings in
 
 The design is **not signed off**. Both levels of A0 are routed to GDS by
 `make`. The slice's full `signoff` run, in both modes at SS, TT and FF, ends
-in SIGNOFF OPEN. The top's full run was stopped in its drc check (121 of
-about 540 windows in 33 minutes) after every other check had reported, so
-it has no verdict or record yet (`runs/spurix_cls-a0-signoff.txt`); its
-other checks fail on setup, hold, slew, the VSS drop and 15 spacing markers.
+in SIGNOFF OPEN. The top's full run, on the build of commit `20fcd77`, ends
+in SIGNOFF FAIL (`runs/spurix_cls-a0-signoff.txt`, recorded in
+`runs/signoff.csv`): drc found 41,769 V6 spacing markers in the top grid's
+via stacks and 12 markers of the router's, and levels failed because the
+copy of the build that it ran on held no sign-off run of the slice (run
+alone with it, levels reads OPEN). Its other misses are setup, hold, slew,
+the VSS drop and 15 router markers.
 Every miss has a row in `signoff/pending` with its figure and cause. The B0 slice is placed but not routed, and the B0 top is placed. The
 RTL is frozen at commit `5b0ca3a` (see below).
 
 Sign-off figures come from the runs made with the flow of commit `665aa80`
-(the slice's recorded in `runs/signoff.csv`, the top's in
-`runs/spurix_cls-a0-signoff.txt`), placement figures from the
+(the slice's and the top's recorded in `runs/signoff.csv`, the top's run on
+the build of commit `20fcd77`), placement figures from the
 runs named in `runs/runs.rst`, and bench figures from the bench of commit
 `5d98ab2`.
 
@@ -46,10 +49,12 @@ runs named in `runs/runs.rst`, and bench figures from the bench of commit
 | Slice utilization A0 | 46% | 41.0% routed (cells over core less macros) | `make check-own` |
 | SLVT share, slice A0 / top A0 | <= 25% | 18.2% / 1.5% routed | `make check-own` |
 | Channels between slices | <= 12 um | 11.964 um | `make check-own`, run 7 |
-| Static IR drop, slice / top | 1.0% / 2.0% | 0.19% / VSS 8.53% (VDD passes) | signoff ir, runs 12, 17 |
+| Static IR drop, slice / top | 1.0% / 2.0% | 0.19% / VSS 8.35%, VDD 1.75% | signoff ir, runs 12, 17 |
+| IR drop, slice and top together | 3.0% | VSS 8.54%, VDD 1.94% | `make check-own LEVEL=spurix_cls`, runs 12, 17 |
 | Clock slew at TT, slice / top | <= 60 ps | 76.4 ps on 16 pins / passes | signoff clocks |
 | Slew, slice / top | <= 320 ps | 20 pins up to 516 ps / 100 pins up to 775 ps | signoff electrical |
 | DRC and LVS, slice | clean | drc 0 (stock markers aside), lvs pass | signoff |
+| DRC and LVS, top | clean | drc: V6.S.1-2-3 41,769, M5.AUX.3 8, M6.S.1 4 (539 of 2,695 windows); lvs pass | signoff, run 17 |
 | Router markers, slice / top | 0 | 4 / 16 (sign-off: M4 4 / M3 2, M5 11, M6 2) | runs 12, 15, 17 |
 | Flat timing, func at SS | WNS >= 0 | setup -159.3 ps, hold -73.2 ps | `make flat-timing` |
 | Cells, slice / top | estimate 25,000 / 14,000 | 26,049 / 18,057 at synthesis | runs 2, 5 |
@@ -65,13 +70,16 @@ the timing checks that pass, the handover proof, the four-state reset
 check, the scan shift simulation of both final netlists, and the own
 utilization, SLVT and channel checks.
 
-Open: the items in `signoff/pending`, and the top's drc check, which the
-stopped run did not finish. The repair stage on the routed
+Open: the items in `signoff/pending`. The repair stage on the routed
 database (`make slice-eco`, `make top-eco`) is written and ran once on the
 slice, where its clock-wire repair made setup worse (`runs/slice_eco.rst`);
 it is out of both chains. The top's tree was balanced to the slice's
 global-route views, about 55 ps later than the final slice, which is the
-main cause of the top's setup and hold misses. The global-route and tree
+main cause of the top's setup and hold misses. The flow now builds the top's
+tree from the final slice's views, keeps every via stack on the VSS rail
+below the slices (the cause of the VSS drop) and spaces the grid's V6 cuts;
+the top has not yet been rebuilt to GDS with these changes, so its figures
+above are those of the earlier flow. The global-route and tree
 stages read the constraints before their parasitics, so their port budgets
 count from a different register than sign-off's. The B0 slice's routing and
 the B0 top are still to come. Flat timing has run and fails (see the table
