@@ -274,10 +274,10 @@ test-flow-check: slice-dplace
         top-resize top-dplace top-report top-place top-cts top-grt top-route \
         top-route-spef top-eco top-final top-gds top-picture top-power-sources
 
-# Stages run on four threads, the detailed routes on eight. A thread count
-# changes the result, so each is fixed.
+# Stages run on four threads, the detailed routes on twelve, beside a slice
+# run on four. A thread count changes the result, so each is fixed.
 TOP_THREADS       ?= 4
-TOP_ROUTE_THREADS ?= 8
+TOP_ROUTE_THREADS ?= 12
 TOP_RUN           := env THREADS=$(TOP_THREADS) $(OPENROAD)
 
 # ------------------------------------------------------------------------------
