@@ -54,6 +54,11 @@ No.  Level       Rev  Stage reached     WNS (ps)  TNS (ps)  Hold      Overflow  
 19   spurix_cls  a0   global route      n/a       n/a       n/a       n/a       n/a    n/a         top_route.rst
                       (stopped,
                       GRT-0232)
+20   spurix_cls  a0   clock tree        -54.6     -1,401.1  +0.4      n/a       n/a    n/a         top_route.rst
+                      (V6 pitch)
+21   spurix_cls  a0   global route      -78.2     -311.4    -12.3     0         n/a    n/a         top_route.rst
+                      (overflow
+                      allowed)
 ===  ==========  ===  ================  ========  ========  ========  ========  =====  ==========  ==========================
 
 Runs 1 to 4 were made at commit ``119cfa2`` of the flow, run 5 on the flow
@@ -69,6 +74,7 @@ has no wire in it; run 12 is sign-off's, from SPEF. Runs 14 to 17 were made
 with the flow of commits ``dcedbd4`` to ``665aa80``; run 12 was repeated on the
 slice of commit ``665aa80`` and gave the same figures. Run 17's full
 sign-off, drc included, was made on the build of commit ``20fcd77``, and runs
-18 and 19 with the flow of commit ``4387da5``; run 18's hold is the stage's
-worst over both corners. The global-route setup
+18 and 19 with the flow of commit ``4387da5``, runs 20 and 21 with that of
+``2bee59f``; the hold of runs 18, 20 and 21 is the stage's worst over both
+corners. The global-route setup
 of run 14 is on scan inputs that the flow times at the core period.

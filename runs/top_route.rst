@@ -176,3 +176,33 @@ stage now opens the database through ``flow/spurix_cls/load_grt.tcl``, which
 lets every global route of the stage end with overflow, and its last
 congestion report says whether any is left for the detailed router. The
 grid's V6 pitch went into the same rebuild.
+
+7 Rebuild with the V6 pitch and the overflow allowed
+====================================================
+
+The grid stage's V6 pitch moved every later stage, so the top was built
+again from the grid. The tree's balance loop ended with the top's
+registers 24.9 ps after the slices' at SS and 20.7 ps before them at FF:
+
+.. code-block:: text
+
+   balance clk at ss: slice pins 508.6 ps, slice registers 788.7 ps, top registers 813.6 ps
+   balance clk at ff: slice pins 327.3 ps, slice registers 503.8 ps, top registers 483.1 ps
+   [INFO RSZ-0032] Inserted 3315 hold buffers.
+   worst slack max -54.6
+   worst slack min 0.4
+
+The global-route stage ran through without overflow in any of its routes
+(no congestion report was written after its repairs) and inserted 699 hold
+buffers, against 1,609 in the stopped run:
+
+.. code-block:: text
+
+   worst slack max -78.2
+   worst slack min -12.3
+   tns max -311.4
+
+against -121.1, -36.2 and -314.5 ps in run 14. It left 18 pins over the
+slew limit, up to 590 ps, all on scan inputs of ``u_result_return`` and
+``u_crossbar`` and on ``received_result`` inputs: long nets that the last
+setup repair unbuffered. Detailed routing was started from this database.
