@@ -59,6 +59,8 @@ No.  Level       Rev  Stage reached     WNS (ps)  TNS (ps)  Hold      Overflow  
 21   spurix_cls  a0   global route      -78.2     -311.4    -12.3     0         n/a    n/a         top_route.rst
                       (overflow
                       allowed)
+22   spurix_cls  a0   sign-off          -43.1     n/a       -11.8     0         0      3,442 um2   top_route.rst
+                      (final, fill)
 ===  ==========  ===  ================  ========  ========  ========  ========  =====  ==========  ==========================
 
 Runs 1 to 4 were made at commit ``119cfa2`` of the flow, run 5 on the flow
@@ -75,6 +77,6 @@ with the flow of commits ``dcedbd4`` to ``665aa80``; run 12 was repeated on the
 slice of commit ``665aa80`` and gave the same figures. Run 17's full
 sign-off, drc included, was made on the build of commit ``20fcd77``, and runs
 18 and 19 with the flow of commit ``4387da5``, runs 20 and 21 with that of
-``2bee59f``; the hold of runs 18, 20 and 21 is the stage's worst over both
+``2bee59f``, run 22 with that of ``88ac709`` (twelve routing threads); the hold of runs 18, 20 and 21 is the stage's worst over both
 corners. The global-route setup
 of run 14 is on scan inputs that the flow times at the core period.

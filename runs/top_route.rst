@@ -206,3 +206,34 @@ against -121.1, -36.2 and -314.5 ps in run 14. It left 18 pins over the
 slew limit, up to 590 ps, all on scan inputs of ``u_result_return`` and
 ``u_crossbar`` and on ``received_result`` inputs: long nets that the last
 setup repair unbuffered. Detailed routing was started from this database.
+
+8 Detailed route and full sign-off of the rebuild
+=================================================
+
+The detailed route on twelve threads took 65 minutes and ended with no
+marker after its eighth pass (29, 20, 20, 20 and 0 in the last passes).
+Fill, GDS and extraction followed. The full ``signoff`` run (both modes, SS,
+TT and FF, drc included, 62 minutes) ended in SIGNOFF FAIL
+(``runs/spurix_cls-a0-signoff.txt``, recorded in ``runs/signoff.csv``):
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.043135 ns (at least 0), g_slice[5].u_slice/rs_port[1]
+        to u_result_return/received_port[11]$_DFF_P_/D; 98 of 7238 endpoints miss
+   fail hold/func/SS: -0.017316 ns, key_valid[0] to g_port[0].u_key_port/key_taken; 1 endpoint
+   fail hold/func/FF: -0.011808 ns, scan_in[6] to g_slice[0].u_slice/scan_in[6]; 5 endpoints
+   fail slew/func/SS: 87 pins over; worst u_result_return/received_result[160]$_DFF_P_/D 0.8353 ns
+   fail port_skew/func/SS/clk: 0.048302 ns (at most 0.04705); 24 of 1464 port registers over
+   fail drop/VDD: 2.3316 % (at most 2), 16.3 mV at u_crossbar/place8579 (49.626, 54.81)
+
+Against run 17: setup from -122.3 to -43.1 ps, hold at SS from -57.1 to
+-17.3 ps, the VSS drop from 8.35% to under 2%, drc from 41,781 judged
+markers to none, and the router's markers from 16 to 0. The VDD drop rose
+from 1.75% to 2.33%, at the leg's east edge: the 78 nm cut pitch applies to
+the whole M2-to-M7 stack, so each stack's lower vias fell from 15 cuts to 7
+as well. The port skew is new. The run also failed on the pending rows of
+run 17's routing, drc and VSS misses, which this layout no longer has; those
+rows were removed afterwards. Flat timing on this run's netlists and SPEF
+(``make flat-timing``) read setup -108.7 ps and hold -27.2 ps in the
+functional mode at SS, and hold -20.9 ps at FF. The scan shift simulation
+of the final netlist passed on all ten chains.

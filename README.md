@@ -21,19 +21,20 @@ behaviour in `doc/interface.rst`, the review findings in
 
 The design is **not signed off**. Both levels of A0 are routed to GDS by
 `make`. The slice's full `signoff` run, in both modes at SS, TT and FF, ends
-in SIGNOFF OPEN. The top's full run, on the build of commit `20fcd77`, ends
-in SIGNOFF FAIL (`runs/spurix_cls-a0-signoff.txt`, recorded in
-`runs/signoff.csv`): drc found 41,769 V6 spacing markers in the top grid's
-via stacks and 12 markers of the router's, and levels failed because the
-copy of the build that it ran on held no sign-off run of the slice (run
-alone with it, levels reads OPEN). Its other misses are setup, hold, slew,
-the VSS drop and 15 router markers.
+in SIGNOFF OPEN. The top, rebuilt with the flow of commit `88ac709`, routes
+with no marker, and its full run ends in SIGNOFF FAIL
+(`runs/spurix_cls-a0-signoff.txt`, recorded in `runs/signoff.csv`): drc and
+routing are clean, and it fails on setup, hold, slew, the VDD drop, one
+clock port skew item, and on the pending rows of the earlier top's misses
+that this layout no longer has (removed after the run). With the pending
+list as it now stands, the two new items listed, the run has not been
+repeated.
 Every miss has a row in `signoff/pending` with its figure and cause. The B0 slice is placed but not routed, and the B0 top is placed. The
 RTL is frozen at commit `5b0ca3a` (see below).
 
-Sign-off figures come from the runs made with the flow of commit `665aa80`
-(the slice's and the top's recorded in `runs/signoff.csv`, the top's run on
-the build of commit `20fcd77`), placement figures from the
+Sign-off figures come from the slice's run with the flow of commit
+`665aa80` and the top's with that of `88ac709` (both recorded in
+`runs/signoff.csv`), placement figures from the
 runs named in `runs/runs.rst`, and bench figures from the bench of commit
 `5d98ab2`.
 
@@ -41,22 +42,23 @@ runs named in `runs/runs.rst`, and bench figures from the bench of commit
 |---|---|---|---|
 | Setup at SS, slice A0 | WNS >= 0 at 941 ps | -15.9 ps (46 endpoints, lookup inputs) | signoff, run 12 |
 | Hold, slice A0 | >= 0 | -13.7 ps at FF (4 scan endpoints) | signoff, run 12 |
-| Setup at SS, top A0 | WNS >= 0 | -122.3 ps (144 endpoints, into the far slices) | signoff, run 17 |
-| Hold, top A0 | >= 0 | -57.1 ps at SS, -9.4 ps at FF (slice outputs) | signoff, run 17 |
+| Setup at SS, top A0 | WNS >= 0 | -43.1 ps (98 endpoints, far slice results into the leg) | signoff, run 22 |
+| Hold, top A0 | >= 0 | -17.3 ps at SS (1 endpoint), -11.8 ps at FF (5, input ports) | signoff, run 22 |
 | Setup at SS, top B0 / slice B0 | WNS >= 0 | +37.2 / +16.4 ps placed, ideal clocks | runs 7, 4 |
 | Lookups per cycle, four ports to four slices | >= 3.99 | 4.000 | bench `workload` |
 | Key-to-result latency | <= 22 cycles | 19 | bench `workload` |
 | Slice utilization A0 | 46% | 41.0% routed (cells over core less macros) | `make check-own` |
 | SLVT share, slice A0 / top A0 | <= 25% | 18.2% / 1.5% routed | `make check-own` |
 | Channels between slices | <= 12 um | 11.964 um | `make check-own`, run 7 |
-| Static IR drop, slice / top | 1.0% / 2.0% | 0.19% / VSS 8.35%, VDD 1.75% | signoff ir, runs 12, 17 |
-| IR drop, slice and top together | 3.0% | VSS 8.54%, VDD 1.94% | `make check-own LEVEL=spurix_cls`, runs 12, 17 |
+| Static IR drop, slice / top | 1.0% / 2.0% | 0.19% / VDD 2.33%, VSS passes | signoff ir, runs 12, 22 |
+| IR drop, slice and top together | 3.0% | VDD 2.52%, VSS 1.44% (top share 2.33% against 2.0%) | `make check-own LEVEL=spurix_cls`, runs 12, 22 |
 | Clock slew at TT, slice / top | <= 60 ps | 76.4 ps on 16 pins / passes | signoff clocks |
-| Slew, slice / top | <= 320 ps | 20 pins up to 516 ps / 100 pins up to 775 ps | signoff electrical |
+| Clock port skew at SS, top | <= 47.05 ps | 48.3 ps (24 of 1,464 port registers) | signoff clocks, run 22 |
+| Slew, slice / top | <= 320 ps | 20 pins up to 516 ps / 87 pins up to 835 ps | signoff electrical |
 | DRC and LVS, slice | clean | drc 0 (stock markers aside), lvs pass | signoff |
-| DRC and LVS, top | clean | drc: V6.S.1-2-3 41,769, M5.AUX.3 8, M6.S.1 4 (539 of 2,695 windows); lvs pass | signoff, run 17 |
-| Router markers, slice / top | 0 | 4 / 16 (sign-off: M4 4 / M3 2, M5 11, M6 2) | runs 12, 15, 17 |
-| Flat timing, func at SS | WNS >= 0 | setup -159.3 ps, hold -73.2 ps | `make flat-timing` |
+| DRC and LVS, top | clean | drc 0 (stock markers aside, 539 of 2,695 windows), lvs pass | signoff, run 22 |
+| Router markers, slice / top | 0 | 4 / 0 (sign-off: M4 4 / none) | runs 12, 22 |
+| Flat timing, func at SS | WNS >= 0 | setup -108.7 ps, hold -27.2 ps (hold -20.9 ps at FF) | `make flat-timing`, runs 12, 22 |
 | Cells, slice / top | estimate 25,000 / 14,000 | 26,049 / 18,057 at synthesis | runs 2, 5 |
 | Bench coverage, lines / branches | >= 90% | 100% / 100% | signoff coverage |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 at both levels | signoff mutants |
@@ -65,24 +67,27 @@ runs named in `runs/runs.rst`, and bench figures from the bench of commit
 Closed: the specification, reference model and testbench (design, bench,
 coverage and mutants pass at both levels), placement of both levels in both
 revisions, clock trees, routing, fill and GDS of both levels in A0, with
-lvs, grid, power, gatesim, equiv, rtl (top), crossings, clocks (top) and
-the timing checks that pass, the handover proof, the four-state reset
+lvs, grid, power, gatesim, equiv, rtl (top), crossings, drc and routing
+(top), clock slew (top) and the timing checks that pass, the handover proof, the four-state reset
 check, the scan shift simulation of both final netlists, and the own
 utilization, SLVT and channel checks.
 
 Open: the items in `signoff/pending`. The repair stage on the routed
 database (`make slice-eco`, `make top-eco`) is written and ran once on the
 slice, where its clock-wire repair made setup worse (`runs/slice_eco.rst`);
-it is out of both chains. The top's tree was balanced to the slice's
-global-route views, about 55 ps later than the final slice, which is the
-main cause of the top's setup and hold misses. The flow now builds the top's
-tree from the final slice's views, keeps every via stack on the VSS rail
-below the slices (the cause of the VSS drop) and spaces the grid's V6 cuts;
-the top has not yet been rebuilt to GDS with these changes, so its figures
-above are those of the earlier flow. The global-route and tree
+it is out of both chains. The top's tree is now built from the final
+slice's views; it leaves the top's registers 24.9 ps after the slices' at SS
+and 20.7 ps before them at FF, which the remaining setup and hold misses
+follow. The V6 cut pitch that cleared drc also thinned the grid stacks'
+lower vias, which raised the VDD drop in the leg. The global-route and tree
 stages read the constraints before their parasitics, so their port budgets
 count from a different register than sign-off's. The B0 slice's routing and
-the B0 top are still to come. Flat timing has run and fails (see the table
+the B0 top are still to come; a first global route of the B0 slice
+overflowed by 15 tracks in its south-west corner. A rework of the slice
+(packed count arrays for the rtl check, a clock buffer of its own for each
+SRAM, port budgets chosen on estimated wires, the routed repair in the
+chain) is on the branch `slice-rework` (`runs/slice_rework.rst` there) and
+not yet in this build. Flat timing has run and fails (see the table
 and `signoff/pending`).
 
 ### RTL freeze
