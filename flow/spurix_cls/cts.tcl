@@ -344,7 +344,9 @@ report_clock_skew -digits 1
 report_checks -path_delay min -format full_clock_expanded -digits 1
 report_checks -path_delay max -format full_clock_expanded -digits 1
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 10 -allow_setup_violations
+# Hold repair may not spend setup slack, as at global route (run 38, where
+# this stage's result did not change with it).
+repair_timing -hold -hold_margin 10
 global_connect
 
 # ------------------------------------------------------------------------------

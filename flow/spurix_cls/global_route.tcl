@@ -37,7 +37,10 @@ estimate_parasitics -global_routing
 read_sdc $::env(SDC)
 repair_design -max_wire_length $max_wire -slew_margin $margin -cap_margin $margin
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
-repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -allow_setup_violations
+# As at the tree stage, hold repair keeps within the setup slack: with
+# -allow_setup_violations the globally routed top read TNS -229.6 ps on 15
+# endpoints, without it -92.3 ps on 6 and hold +7.8 ps (run 38).
+repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
 reroute $report_dir/congestion_repair.rpt
 
 # Legalizing the hold buffers moves cells, and their nets come back longer:
@@ -46,7 +49,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 repair_design -max_wire_length $max_wire -slew_margin $margin -cap_margin $margin
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
-repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -allow_setup_violations
+repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
 reroute $report_dir/congestion_top.rpt
 
 estimate_parasitics -global_routing
