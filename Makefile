@@ -18,7 +18,7 @@ KIT_TCL  := flow/common/asap7.tcl
 .PHONY: slice-synth slice-floorplan slice-scan slice-pdn slice-pins \
         slice-gplace slice-stitch slice-resize slice-dplace slice-place \
         slice-report slice-check slice-cts slice-grt slice-route \
-        slice-route-spef slice-eco slice-final slice-gds slice-abstract ci-flow test-ci-check test-flow-check
+        slice-route-spef slice-eco slice-eco-spef slice-hold slice-final slice-gds slice-abstract ci-flow test-ci-check test-flow-check
 
 # ==============================================================================
 # Slice (cls_slice)
@@ -183,15 +183,35 @@ SLICE_ECO_ENV := ECO_CLOCK_WIRE=0 ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_HOLD
 slice-eco: slice-route-spef
 	$(STAGE) $(SLICE_BUILD)/eco.stamp $(SLICE_BUILD)/eco.odb \
 	    $(SLICE_BUILD)/route.odb $(SLICE_BUILD)/route.spef flow/common/eco.tcl \
-	    flow/common/parasitics.tcl $(SLICE_LOAD) -- \
+	    flow/common/eco_reroute.tcl flow/common/parasitics.tcl $(SLICE_LOAD) -- \
 	    $(SLICE_ROUTED) INPUT=$(SLICE_BUILD)/route.odb SPEF=$(SLICE_BUILD)/route.spef \
 	        OUTPUT=$(SLICE_BUILD)/eco.odb LOAD=flow/cls_slice/load.tcl SDC=$(SLICE_SDC) $(SLICE_ECO_ENV) \
 	    flow/eco.sh $(SLICE_LOGS)/eco.log flow/common/eco.tcl
 
-slice-final: slice-eco
+# The repaired slice's parasitics, and a last hold repair timed at FF alone
+# (flow/common/hold_eco.tcl): with both corners loaded, the ports' budgets
+# count from another register than sign-off's FF run takes, and the repair
+# stage read +9.2 ps of hold where sign-off read -4.4 ps. The 4 ps margin
+# covers the spread between this session's choice and sign-off's.
+slice-eco-spef: slice-eco
+	$(STAGE) $(SLICE_BUILD)/eco_spef.stamp $(SLICE_BUILD)/eco.spef \
+	    $(SLICE_BUILD)/eco.odb flow/common/extract.tcl flow/common/parasitics.tcl $(KIT_TCL) -- \
+	    env INPUT=$(SLICE_BUILD)/eco.odb OUTPUT=$(SLICE_BUILD)/eco.spef \
+	    $(OPENROAD) $(SLICE_LOGS)/eco_spef.log flow/common/extract.tcl
+
+slice-hold: slice-eco-spef
+	$(STAGE) $(SLICE_BUILD)/hold.stamp $(SLICE_BUILD)/hold.odb \
+	    $(SLICE_BUILD)/eco.odb $(SLICE_BUILD)/eco.spef flow/common/hold_eco.tcl \
+	    flow/cls_slice/load_ff.tcl flow/common/eco_reroute.tcl flow/common/parasitics.tcl \
+	    $(KIT_TCL) $(SLICE_SDC) -- \
+	    env INPUT=$(SLICE_BUILD)/eco.odb SPEF=$(SLICE_BUILD)/eco.spef OUTPUT=$(SLICE_BUILD)/hold.odb \
+	        LOAD=flow/cls_slice/load_ff.tcl SDC=$(SLICE_SDC) ECO_HOLD_MARGIN=4 ROUTE_END_ITER=12 \
+	    flow/eco.sh $(SLICE_LOGS)/hold.log flow/common/hold_eco.tcl
+
+slice-final: slice-hold
 	$(STAGE) $(SLICE_BUILD)/final.stamp $(SLICE_BUILD)/final.odb \
-	    $(SLICE_BUILD)/eco.odb flow/common/finish.tcl $(SLICE_LOAD) -- \
-	    $(SLICE_ROUTED) INPUT=$(SLICE_BUILD)/eco.odb OUTPUT=$(SLICE_BUILD)/final.odb \
+	    $(SLICE_BUILD)/hold.odb flow/common/finish.tcl $(SLICE_LOAD) -- \
+	    $(SLICE_ROUTED) INPUT=$(SLICE_BUILD)/hold.odb OUTPUT=$(SLICE_BUILD)/final.odb \
 	        LOAD=flow/cls_slice/load.tcl \
 	    $(OPENROAD) $(SLICE_LOGS)/final.log flow/common/finish.tcl
 
@@ -493,7 +513,7 @@ TOP_ECO_ENV := ECO_CLOCK_WIRE=0 ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_HOLD_M
 top-eco: top-route-spef top-final-views
 	$(STAGE) $(TOP_BUILD)/eco.stamp $(TOP_BUILD)/eco.odb \
 	    $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef flow/common/eco.tcl \
-	    flow/common/parasitics.tcl $(TOP_FINAL_LOAD) -- \
+	    flow/common/eco_reroute.tcl flow/common/parasitics.tcl $(TOP_FINAL_LOAD) -- \
 	    $(TOP_ROUTED) INPUT=$(TOP_BUILD)/route.odb SPEF=$(TOP_BUILD)/route.spef \
 	        OUTPUT=$(TOP_BUILD)/eco.odb $(TOP_SLICE_ENV) LOAD=flow/spurix_cls/load.tcl SDC=$(TOP_SDC) \
 	        $(TOP_ECO_ENV) THREADS=$(TOP_ROUTE_THREADS) \
