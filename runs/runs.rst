@@ -101,6 +101,15 @@ No.  Level       Rev  Stage reached     WNS (ps)  TNS (ps)  Hold      Overflow  
 39   cls_slice   a0   sign-off          +7.8      n/a       -4.4      0         0      4,398 um2   slice_rework.rst
                       (run 34,
                       routed repair)
+40   cls_slice   a0   hold stage        n/a       n/a       +4.1      0         0      n/a         slice_rework.rst
+                      (FF alone)
+41   cls_slice   a0   sign-off          -3.7      n/a       +5.9      0         0      4,399 um2   slice_rework.rst
+                      (run 40)
+42   spurix_cls  a0   detailed route    -99.0     -3,568.9  -29.9     0         12     n/a         top_route.rst
+                      (hold within
+                      setup)
+43   spurix_cls  a0   routed repair     not       not       not       0         3      n/a         top_route.rst
+                      (run 42)          timed     timed     timed
 ===  ==========  ===  ================  ========  ========  ========  ========  =====  ==========  ==========================
 
 Runs 1 to 4 were made at commit ``119cfa2`` of the flow, run 5 on the flow
@@ -143,3 +152,13 @@ to the routed slice's. Run 37's slack was read on a copy of the routed top
 whose six delay-chain nets were renamed apart from their cells and
 extracted again (commit ``add7dec`` makes that name in the flow).
 Run 39 is the full sign-off of run 34's final slice.
+
+Runs 40 and 41 were made with the flow of commit ``150ed06`` on run 34's
+routed slice: the routed repair was run again (its router's passes left
+1,133, 717, 711, 6, 2, 2 and 0 markers), then the new hold stage; run 40's
+hold is the stage's own reading at FF after its repair, and run 41 is the
+full sign-off of its final slice. Runs 42 and 43 were made with the flow of
+commit ``984ec2b`` (hold repair held to setup at the tree and global-route
+stages): run 42's slack is the repair stage's reading of the routed top,
+with the final slice views of run 40, before repair; the repair stage's
+result (run 43) was not timed, and the top has not been signed off on it.

@@ -258,3 +258,42 @@ the VDD drop 0.56%, and drc, lvs, rtl, equiv and gatesim pass. The run's
 four other failures say that nothing fails under the pending rows of those
 misses; the rows are removed. The hold miss is on inputs of the update bus,
 whose repair on the routed database left them short of its 12 ps margin.
+
+Hold at FF alone (runs 40 and 41)
+=================================
+
+Why the routed repair missed the hold of run 39: the constraints count the
+ports' budgets from the register whose clock arrives nearest the mean
+(``at_mean_arrival``). With both corners loaded, the repair chose one
+register for both; sign-off times each corner in a run of its own and
+chooses at each. On run 34's final slice the flow's two-corner session took
+a register whose clock arrives at 193.8 ps at FF, sign-off's FF run one at
+180.1 ps, so the flow read +9.2 ps of hold on up_data[16] to up_data_q[16]
+where sign-off read -4.4 ps. A session with the FF views alone, its
+constraints read again on the extracted wires, read -4.4 ps and TNS -8.6 ps,
+as sign-off does.
+
+The flow now has a hold stage after the routed repair
+(``flow/common/hold_eco.tcl``, ``make slice-hold``): the FF views alone,
+hold repaired with a 4 ps margin, and only the touched nets routed again,
+with the place-and-route of the repair stage (``flow/common/eco_reroute.tcl``).
+Run 40: 12 endpoints, 12 hold buffers, worst hold +4.1 ps in the stage's own
+reading; its router's passes left 339, 340, 1, 1 and 0 markers.
+
+Sign-off of run 40's final slice (run 41, ``signoff run signoff/cls_slice.toml
+-D rev=a0 -j 7 --record``, excerpt in ``cls_slice-a0-signoff.txt``) ends in
+SIGNOFF FAIL on slack alone:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.003654 ns (at least 0), up_data[18] to up_data_q[18]$_DFF_P_/D;
+        1 of 10223 endpoints miss, by 0.003654 ns in all
+   fail pending/hold/*: nothing fails under the pending row cls_slice:slack:hold/*: remove the row
+
+Hold is +5.9 ps, and every other check passes, clocks and routing included.
+The setup miss is the hold stage's own: the path from up_data[18] runs
+through six BUFx2, and the sixth (``hold10898``, 30 ps at SS) came from the
+hold stage, which does not time setup at SS. The next step is a hold stage
+that keeps the SS setup, checked in a session of the SS views before its
+buffers are kept. The hold row is removed from ``signoff/pending`` and a setup
+row stands in its place.

@@ -491,3 +491,23 @@ the same result (2,961 hold buffers, -2.7 ps), so the buffer ahead of the
 split is placed there while setup still allows it. At global route: -38.3 ps
 of setup but TNS -92.3 ps (run 36: -229.6 ps), 6 failing endpoints (15),
 all on the update bus, and +7.8 ps of hold (-0.8 ps).
+
+14 Hold within setup, routed (runs 42 and 43)
+=============================================
+
+With hold repair held to setup in the flow (commit ``984ec2b``), the tree
+stage gave -2.7 ps and 2,961 hold buffers and global route -38.3 ps, TNS
+-92.3 ps and hold +7.8 ps, as in study run 38. The detailed route took 51
+minutes on eight threads and stopped at its bound of 8 passes with 12
+markers: 8 M5 spacing markers of one net (``net12302``) against the slices'
+obstructions along y = 110.0 um, from x 57 to 91 um, and 4 on M3 between
+signal nets and the VSS or VDD rails (two of them scan-enable tree nets).
+Read by the repair stage on the extracted wires with the final slice views
+of run 40, before repair: -99.0 ps of setup, TNS -3,568.9 ps and -29.9 ps of
+hold, worse than run 37's -74.8 ps, -1,106.9 ps and -18.6 ps. That reading's
+paths were not studied in this session.
+
+The repair stage (run 43) found 188 hold endpoints, inserted 385 hold
+buffers, touched 1,159 nets and routed them in 23 minutes; its passes ended
+at 3 markers. Its result was not timed, and the top's final database and
+sign-off were not run on it.

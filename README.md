@@ -20,15 +20,14 @@ behaviour in `doc/interface.rst`, the review findings in
 ## Status
 
 The design is **not signed off**. Both levels of A0 have been routed to
-GDS by `make`, the top last on the flow of run 32. The slice, rebuilt on the fixes of run 33 (run 34: gapped SRAM
-stacks, centred gated leaf buffers, a last slew repair on global routes,
-and a repair on the routed database that reruns, in a fresh session, an
-attempt that stops on a pin without an access point), ends its full
-`signoff` run (`runs/cls_slice-a0-signoff.txt`) in SIGNOFF FAIL on one
-miss: hold -4.4 ps at FF on 4 input endpoints of the update bus. Its setup
-(+7.8 ps), slew, clock slew, port skew, drc, lvs, IR drop and the router's
-markers now pass; the run's other failures name the pending rows of the
-four misses that it closed, which are now removed. The
+GDS by `make`, the top last on the flow of run 32. The slice (run 40: run
+34's routed slice through a new hold stage that repairs hold at FF alone
+after the routed repair) ends its full `signoff` run (run 41,
+`runs/cls_slice-a0-signoff.txt`) in SIGNOFF FAIL on one miss: setup -3.7 ps
+at SS on one input of the update bus (up_data[18]), where the hold stage,
+which does not time setup at SS, added a buffer. Its hold (+5.9 ps, was
+-4.4 ps in run 39), slew, clock slew, port skew, drc, lvs, IR drop and the
+router's markers pass. The
 top's last `signoff` run (run 32, flow of commit `30369a6`,
 `runs/spurix_cls-a0-signoff.txt`) ends in SIGNOFF FAIL: setup -36.4 ps on
 the update bus into slice 5, hold -2.6 ps on one scan input into slice 0,
@@ -36,16 +35,17 @@ clock port skew 47.16 ps against 47.05, slew on 32 pins up to 370 ps, VDD
 drop 2.15% against 2%, 1 M3 router marker; drc and lvs pass. Since then the
 top's tree is balanced to the slices at both corners, its functional
 constraints take the setup check off the two scan links that cross the bar
-(with a proof), and its grid has one more VDD strap; rebuilt so, it routes
-with 2 markers and reads -74.8 ps of setup on the update bus in the flow's
-own timer (runs 36 and 37, `runs/top_route.rst`, sections 12 and 13), and
-has not been signed off. Every miss has a row in `signoff/pending` with its
-figure and cause. The B0 slice is globally routed without overflow; its
-detailed route was stopped at 25 markers. The B0 top is placed. The RTL is
-frozen at commit `5b0ca3a` (see below).
+(with a proof), its grid has one more VDD strap, and its hold repairs keep
+within setup. Rebuilt so (runs 42 and 43, `runs/top_route.rst`, section
+14), it routes with 12 markers, reads -99.0 ps of setup and -29.9 ps of hold
+in the flow's own timer before the routed repair, and ends the repair with
+3 markers, untimed; it has not been signed off. Every miss has a row in
+`signoff/pending` with its figure and cause. The B0 slice is globally routed
+without overflow; its detailed route was stopped at 25 markers. The B0 top
+is placed. The RTL is frozen at commit `5b0ca3a` (see below).
 
-Sign-off figures come from the slice's run 34 with the flow of commit
-`e68378e` and the top's run 32 with that of `30369a6` (both recorded in
+Sign-off figures come from the slice's run 41 with the flow of commit
+`150ed06` (run 34 with that of `e68378e` for the own checks) and the top's run 32 with that of `30369a6` (both recorded in
 `runs/signoff.csv`), the slice's own checks from run 34 and the top's from
 run 31 unless named, flat timing from runs 28 and 31, placement and routing figures from the runs
 named in `runs/runs.rst`, and bench figures from the bench of commit
@@ -53,8 +53,8 @@ named in `runs/runs.rst`, and bench figures from the bench of commit
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, slice A0 | WNS >= 0 at 941 ps | +7.8 ps | signoff, run 34 |
-| Hold, slice A0 | >= 0 | -4.4 ps at FF, 4 update-bus input endpoints | signoff, run 34 |
+| Setup at SS, slice A0 | WNS >= 0 at 941 ps | -3.7 ps (1 endpoint, up_data[18]) | signoff, run 41 |
+| Hold, slice A0 | >= 0 | +5.9 ps at FF | signoff, run 41 |
 | Setup at SS, top A0 | WNS >= 0 | -36.4 ps (47 endpoints, update bus into slice 5) | signoff, run 32 |
 | Hold, top A0 | >= 0 | -2.6 ps at FF, one scan input into slice 0 | signoff, run 32 |
 | Setup at SS, top B0 / slice B0 | WNS >= 0 | +37.2 ps placed, ideal clocks / +0.2 ps at global route | runs 7, 26 |
@@ -63,14 +63,14 @@ named in `runs/runs.rst`, and bench figures from the bench of commit
 | Slice utilization A0 | 46% | 41.4% routed (cells over core less macros) | `make check-own`, run 34 |
 | SLVT share, slice A0 / top A0 | <= 25% | 20.1% / 1.3% routed | `make check-own`, runs 34, 31 |
 | Channels between slices | <= 12 um | 11.964 um | `make check-own`, run 31 |
-| Static IR drop, slice / top | 1.0% / 2.0% | 0.56% / VDD 2.15%, VSS passes | signoff ir, runs 34, 32 |
+| Static IR drop, slice / top | 1.0% / 2.0% | passes / VDD 2.15%, VSS passes | signoff ir, runs 41, 32 |
 | IR drop, slice and top together | 3.0% | VDD 2.81%, VSS 1.37% (top share 2.15% against 2.0%) | `make check-own LEVEL=spurix_cls`, runs 28, 32 |
-| Clock slew at TT, slice / top | <= 60 ps | 27.0 ps / passes | signoff clocks, runs 34, 32 |
-| Clock port skew at SS, slice / top | <= 47.05 ps | 32.8 ps / 47.16 ps (4 of 1464) | signoff clocks, runs 34, 32 |
-| Slew, slice / top | <= 320 ps | passes / 32 pins up to 370 ps | signoff electrical, runs 34, 32 |
-| DRC and LVS, slice | clean | drc 0 (stock markers aside), lvs pass | signoff, run 34 |
+| Clock slew at TT, slice / top | <= 60 ps | passes / passes | signoff clocks, runs 41, 32 |
+| Clock port skew at SS, slice / top | <= 47.05 ps | passes / 47.16 ps (4 of 1464) | signoff clocks, runs 41, 32 |
+| Slew, slice / top | <= 320 ps | passes / 32 pins up to 370 ps | signoff electrical, runs 41, 32 |
+| DRC and LVS, slice | clean | drc 0 (stock markers aside), lvs pass | signoff, run 41 |
 | DRC and LVS, top | clean | drc 0 (stock markers aside), lvs pass | signoff, run 32 |
-| Router markers, slice / top | 0 | 0 / 1 (M3) | runs 34, 32 |
+| Router markers, slice / top | 0 | 0 / 1 (M3) | runs 41, 32 |
 | Flat timing, func at SS | WNS >= 0 | setup -400.6 ps, hold +10.2 ps (not rerun on run 32) | `make flat-timing`, runs 28, 31 |
 | Cells, slice / top | estimate 25,000 / 14,000 | 25,812 / 18,051 at synthesis | runs 28, 31 |
 | Bench coverage, lines / branches | >= 90% | 100% / 100% | signoff coverage |
@@ -82,15 +82,15 @@ coverage and mutants pass at both levels), placement of both levels in both
 revisions, clock trees, routing, fill and GDS of both levels in A0, with
 lvs, grid, power, gatesim, equiv, rtl, crossings and the timing checks that
 pass at both levels; the slice's setup, slew, clock slew, port skew, IR
-drop, drc and router markers (run 34), drc and lvs of the top (run 32); the
+drop, drc and router markers (run 34), its hold (run 41), drc and lvs of the top (run 32); the
 handover proof, the four-state reset check, the scan shift simulation of
 the slice's final netlist of run 34 (10 of 10 chains) and the top's of run
 31, the own utilization, SLVT and channel checks, and the scan-input proof
 behind the top's functional false paths (slice: run 34).
 
-Open: the items in `signoff/pending`. The slice misses hold by 4.4 ps on
-four inputs of the update bus, which a delay cell on each, placed by a
-scripted stage on the routed slice, is to mend. The top's setup is the largest: the
+Open: the items in `signoff/pending`. The slice misses setup by 3.7 ps on
+one input of the update bus, which its hold stage buffered without timing
+SS; that stage is to keep SS setup next. The top's setup is the largest: the
 update bus runs from the leg to the far slices, about 650 um, and on the
 routed rebuild its launch registers are clocked about 100 ps after the mean
 of the top's registers, a hold buffer for slice 0 sits ahead of each bit's
