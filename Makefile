@@ -18,7 +18,7 @@ KIT_TCL  := flow/common/asap7.tcl
 .PHONY: slice-synth slice-floorplan slice-scan slice-pdn slice-pins \
         slice-gplace slice-stitch slice-resize slice-dplace slice-place \
         slice-report slice-check slice-cts slice-grt slice-route \
-        slice-route-spef slice-eco slice-eco-spef slice-hold slice-final slice-gds slice-abstract ci-flow test-ci-check test-flow-check
+        slice-route-spef slice-eco slice-eco-spef slice-hold-guard slice-hold slice-final slice-gds slice-abstract ci-flow test-ci-check test-flow-check
 
 # ==============================================================================
 # Slice (cls_slice)
@@ -199,13 +199,25 @@ slice-eco-spef: slice-eco
 	    env INPUT=$(SLICE_BUILD)/eco.odb OUTPUT=$(SLICE_BUILD)/eco.spef \
 	    $(OPENROAD) $(SLICE_LOGS)/eco_spef.log flow/common/extract.tcl
 
-slice-hold: slice-eco-spef
+# The hold stage cannot time SS, so a session of the SS views alone first
+# lists the endpoints with under 35 ps of setup slack there (a BUFx2 costs
+# about 30 ps at SS), which the hold stage leaves without margin.
+slice-hold-guard: slice-eco-spef
+	$(STAGE) $(SLICE_BUILD)/hold_guard.stamp $(SLICE_BUILD)/hold_guard.txt \
+	    $(SLICE_BUILD)/eco.odb $(SLICE_BUILD)/eco.spef flow/common/setup_guard.tcl \
+	    flow/cls_slice/load_corner.tcl flow/common/parasitics.tcl $(KIT_TCL) $(SLICE_SDC) -- \
+	    env INPUT=$(SLICE_BUILD)/eco.odb SPEF=$(SLICE_BUILD)/eco.spef OUTPUT=$(SLICE_BUILD)/hold_guard.txt \
+	        LOAD=flow/cls_slice/load_corner.tcl CORNER=ss SDC=$(SLICE_SDC) GUARD_PS=35 \
+	    $(OPENROAD) $(SLICE_LOGS)/hold_guard.log flow/common/setup_guard.tcl
+
+slice-hold: slice-hold-guard
 	$(STAGE) $(SLICE_BUILD)/hold.stamp $(SLICE_BUILD)/hold.odb \
-	    $(SLICE_BUILD)/eco.odb $(SLICE_BUILD)/eco.spef flow/common/hold_eco.tcl \
-	    flow/cls_slice/load_ff.tcl flow/common/eco_reroute.tcl flow/common/parasitics.tcl \
-	    $(KIT_TCL) $(SLICE_SDC) -- \
+	    $(SLICE_BUILD)/eco.odb $(SLICE_BUILD)/eco.spef $(SLICE_BUILD)/hold_guard.txt \
+	    flow/common/hold_eco.tcl flow/cls_slice/load_corner.tcl flow/common/eco_reroute.tcl \
+	    flow/common/parasitics.tcl $(KIT_TCL) $(SLICE_SDC) -- \
 	    env INPUT=$(SLICE_BUILD)/eco.odb SPEF=$(SLICE_BUILD)/eco.spef OUTPUT=$(SLICE_BUILD)/hold.odb \
-	        LOAD=flow/cls_slice/load_ff.tcl SDC=$(SLICE_SDC) ECO_HOLD_MARGIN=4 ROUTE_END_ITER=12 \
+	        LOAD=flow/cls_slice/load_corner.tcl CORNER=ff SDC=$(SLICE_SDC) \
+	        HOLD_GUARD=$(SLICE_BUILD)/hold_guard.txt ECO_HOLD_MARGIN=4 ROUTE_END_ITER=12 \
 	    flow/eco.sh $(SLICE_LOGS)/hold.log flow/common/hold_eco.tcl
 
 slice-final: slice-hold
@@ -300,7 +312,7 @@ test-flow-check: slice-dplace
 
 .PHONY: top-synth top-floorplan top-scan top-pdn top-gplace top-stitch \
         top-resize top-dplace top-report top-place top-cts top-grt top-route \
-        top-route-spef top-eco top-final top-gds top-picture top-power-sources
+        top-route-spef top-eco top-eco-spef top-setup top-final top-gds top-picture top-power-sources
 
 # Stages run on four threads and the detailed routes and repair on eight. A
 # thread count changes the result, so each is fixed.
@@ -519,10 +531,31 @@ top-eco: top-route-spef top-final-views
 	        $(TOP_ECO_ENV) THREADS=$(TOP_ROUTE_THREADS) \
 	    flow/eco.sh $(TOP_LOGS)/eco.log flow/common/eco.tcl
 
-top-final: top-eco top-final-views
+# The repaired top's parasitics, and a last setup repair timed at SS alone
+# (flow/common/setup_eco.tcl): the routed repair times both corners in one
+# session on estimated wires for the nets that it touched, and its hold
+# buffers came after its setup repair; on run 43 it ended within its margin
+# while a session of the SS views alone on its extraction read -19.3 ps.
+top-eco-spef: top-eco
+	$(STAGE) $(TOP_BUILD)/eco_spef.stamp $(TOP_BUILD)/eco.spef \
+	    $(TOP_BUILD)/eco.odb flow/common/extract.tcl flow/common/parasitics.tcl $(KIT_TCL) -- \
+	    env INPUT=$(TOP_BUILD)/eco.odb OUTPUT=$(TOP_BUILD)/eco.spef \
+	    $(OPENROAD) $(TOP_LOGS)/eco_spef.log flow/common/extract.tcl
+
+top-setup: top-eco-spef top-final-views
+	$(STAGE) $(TOP_BUILD)/setup.stamp $(TOP_BUILD)/setup.odb \
+	    $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.spef flow/common/setup_eco.tcl \
+	    flow/spurix_cls/load_corner.tcl flow/common/eco_reroute.tcl flow/common/parasitics.tcl \
+	    $(KIT_TCL) $(TOP_SDC) $(TOP_SLICE_VIEWS) -- \
+	    env INPUT=$(TOP_BUILD)/eco.odb SPEF=$(TOP_BUILD)/eco.spef OUTPUT=$(TOP_BUILD)/setup.odb \
+	        $(TOP_SLICE_ENV) LOAD=flow/spurix_cls/load_corner.tcl CORNER=ss SDC=$(TOP_SDC) \
+	        ECO_SETUP_MARGIN=5 ROUTE_END_ITER=8 THREADS=$(TOP_ROUTE_THREADS) \
+	    flow/eco.sh $(TOP_LOGS)/setup.log flow/common/setup_eco.tcl
+
+top-final: top-setup top-final-views
 	$(STAGE) $(TOP_BUILD)/final.stamp $(TOP_BUILD)/final.odb \
-	    $(TOP_BUILD)/eco.odb flow/common/finish.tcl flow/spurix_cls/load_final.tcl $(TOP_FINAL_LOAD) -- \
-	    $(TOP_ROUTED) INPUT=$(TOP_BUILD)/eco.odb OUTPUT=$(TOP_BUILD)/final.odb $(TOP_SLICE_ENV) \
+	    $(TOP_BUILD)/setup.odb flow/common/finish.tcl flow/spurix_cls/load_final.tcl $(TOP_FINAL_LOAD) -- \
+	    $(TOP_ROUTED) INPUT=$(TOP_BUILD)/setup.odb OUTPUT=$(TOP_BUILD)/final.odb $(TOP_SLICE_ENV) \
 	        LOAD=flow/spurix_cls/load_final.tcl \
 	    $(OPENROAD) $(TOP_LOGS)/final.log flow/common/finish.tcl
 
