@@ -110,6 +110,12 @@ No.  Level       Rev  Stage reached     WNS (ps)  TNS (ps)  Hold      Overflow  
                       setup)
 43   spurix_cls  a0   routed repair     not       not       not       0         3      n/a         top_route.rst
                       (run 42)          timed     timed     timed
+44   cls_slice   a0   hold stage        +7.7      0.0       +3.2      0         0      n/a         slice_rework.rst
+                      (setup guard)
+45   cls_slice   a0   sign-off          +7.7      n/a       +3.2      0         0      4,399 um2   slice_rework.rst
+                      (run 44)
+46   cls_slice   a0   sign-off          +7.7      n/a       +3.2      0         0      4,399 um2   slice_rework.rst
+                      (run 44, PASS)
 ===  ==========  ===  ================  ========  ========  ========  ========  =====  ==========  ==========================
 
 Runs 1 to 4 were made at commit ``119cfa2`` of the flow, run 5 on the flow
@@ -162,3 +168,11 @@ commit ``984ec2b`` (hold repair held to setup at the tree and global-route
 stages): run 42's slack is the repair stage's reading of the routed top,
 with the final slice views of run 40, before repair; the repair stage's
 result (run 43) was not timed, and the top has not been signed off on it.
+
+Runs 44 to 46 were made with the flow of commit ``122ba57`` on run 40's
+repaired slice: the hold stage ran again with its setup guard, then the
+final, GDS and view stages. Run 44's setup and hold are the readings of
+sessions with one corner's views alone on the final slice's own extraction,
+which equal sign-off's. Run 45 is its full sign-off, which failed only on
+the pending row of the closed setup miss; run 46 is the same command after
+that row was removed, and ends in SIGNOFF PASS.

@@ -1,19 +1,19 @@
 name,figure,value
 cls_slice-a0,bench_latency_cycles,19
 cls_slice-a0,bench_lookups_per_cycle,4
-cls_slice-a0,cell_area_um2,4399.25
+cls_slice-a0,cell_area_um2,4398.96
 cls_slice-a0,core_area_um2,23165.4
 cls_slice-a0,die_area_um2,23220
 cls_slice-a0,excepted_endpoints,520
 cls_slice-a0,exceptions,12
-cls_slice-a0,hold_slack_ns,0.005923
+cls_slice-a0,hold_slack_ns,0.003244
 cls_slice-a0,max_delays_ns,0.941
 cls_slice-a0,period_ns,0.941
-cls_slice-a0,power_mw,53.1197
-cls_slice-a0,setup_slack_ns,-0.003654
+cls_slice-a0,power_mw,53.1192
+cls_slice-a0,setup_slack_ns,0.007723
 cls_slice-a0,synth_cells,25812
 cls_slice-a0,timed_endpoints,20618
-cls_slice-a0,wire_length_um,304317
+cls_slice-a0,wire_length_um,304306
 spurix_cls-a0,bench_latency_cycles,19
 spurix_cls-a0,bench_lookups_per_cycle,4
 spurix_cls-a0,cell_area_um2,3388.11

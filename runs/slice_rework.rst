@@ -297,3 +297,41 @@ hold stage, which does not time setup at SS. The next step is a hold stage
 that keeps the SS setup, checked in a session of the SS views before its
 buffers are kept. The hold row is removed from ``signoff/pending`` and a setup
 row stands in its place.
+
+Hold stage with a setup guard (runs 44 to 46)
+=============================================
+
+The hold stage now knows which endpoints a buffer would break at SS. A
+stage before it (``flow/common/setup_guard.tcl``, ``make slice-hold-guard``)
+loads the SS views alone, reads the repaired slice's extraction and the
+constraints again, and lists every endpoint with under 35 ps of setup
+slack (a BUFx2 costs about 30 ps at SS): 190 endpoints, mostly lk_key_q and
+up_data_q inputs, with up_data_q[18] at +25.5 ps. The hold stage then
+repairs twice in its FF session: first with its 4 ps margin and the listed
+endpoints out of the repair (a hold false path for that session only), then
+without margin on every endpoint, so that a listed endpoint gets a buffer
+only where it misses hold outright.
+
+Run 44: the first repair found 8 endpoints and inserted 8 buffers; the
+second found no violation, and the worst hold in the stage was +1.4 ps
+(lk_key_q[7], listed at +31.6 ps of SS setup). The router's passes ended at
+0 markers. Sessions with one corner's views alone on the final slice and its
+own extraction read setup +7.7 ps at SS and hold +3.2 ps at FF. The final
+stage's own slack lines (-34.7 and -13.5 ps) are placement estimates of a
+routed database and are not used.
+
+Sign-off (``signoff run signoff/cls_slice.toml -D rev=a0 -j 6 --record``):
+run 45 read setup +7.7 ps and hold +3.2 ps, as the one-corner sessions did,
+and failed only with
+
+.. code-block:: text
+
+   fail pending/setup/*: nothing fails under the pending row cls_slice:slack:setup/*: remove the row
+
+The row was removed, with the top's row that waited on the slice
+(``spurix_cls:levels:cls_slice``), and the same command (run 46, excerpt in
+``cls_slice-a0-signoff.txt``) ends in ``SIGNOFF PASS cls_slice-a0``: 27
+checks pass, none fails. The scan shift simulation of the final netlist
+(``make scan-sim LEVEL=cls_slice``) shifts 10 of 10 chains, and the own
+checks (``make check-own LEVEL=cls_slice``) read utilization 41.4%, SLVT
+20.1% and pass the scan-input proof.

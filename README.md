@@ -19,15 +19,13 @@ behaviour in `doc/interface.rst`, the review findings in
 
 ## Status
 
-The design is **not signed off**. Both levels of A0 have been routed to
-GDS by `make`, the top last on the flow of run 32. The slice (run 40: run
-34's routed slice through a new hold stage that repairs hold at FF alone
-after the routed repair) ends its full `signoff` run (run 41,
-`runs/cls_slice-a0-signoff.txt`) in SIGNOFF FAIL on one miss: setup -3.7 ps
-at SS on one input of the update bus (up_data[18]), where the hold stage,
-which does not time setup at SS, added a buffer. Its hold (+5.9 ps, was
--4.4 ps in run 39), slew, clock slew, port skew, drc, lvs, IR drop and the
-router's markers pass. The
+The design is **not signed off** as a whole: the slice of A0 is, the top
+is not. Both levels of A0 have been routed to GDS by `make`, the top last on
+the flow of run 32. The A0 slice (run 44: run 34's routed slice through a
+hold stage at FF alone that leaves the endpoints short of setup at SS
+without margin) ends its full `signoff` run (run 46,
+`runs/cls_slice-a0-signoff.txt`) in **SIGNOFF PASS**: setup +7.7 ps at SS,
+hold +3.2 ps at FF, and every check passes. The
 top's last `signoff` run (run 32, flow of commit `30369a6`,
 `runs/spurix_cls-a0-signoff.txt`) ends in SIGNOFF FAIL: setup -36.4 ps on
 the update bus into slice 5, hold -2.6 ps on one scan input into slice 0,
@@ -44,53 +42,50 @@ in the flow's own timer before the routed repair, and ends the repair with
 without overflow; its detailed route was stopped at 25 markers. The B0 top
 is placed. The RTL is frozen at commit `5b0ca3a` (see below).
 
-Sign-off figures come from the slice's run 41 with the flow of commit
-`150ed06` (run 34 with that of `e68378e` for the own checks) and the top's run 32 with that of `30369a6` (both recorded in
-`runs/signoff.csv`), the slice's own checks from run 34 and the top's from
-run 31 unless named, flat timing from runs 28 and 31, placement and routing figures from the runs
+Sign-off figures come from the slice's run 46 with the flow of commit
+`122ba57` (its own checks and scan simulation on the same build) and the top's run 32 with that of `30369a6` (both recorded in
+`runs/signoff.csv`), the top's own checks from run 31 unless named, flat timing from runs 28 and 31, placement and routing figures from the runs
 named in `runs/runs.rst`, and bench figures from the bench of commit
 `5d98ab2`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, slice A0 | WNS >= 0 at 941 ps | -3.7 ps (1 endpoint, up_data[18]) | signoff, run 41 |
-| Hold, slice A0 | >= 0 | +5.9 ps at FF | signoff, run 41 |
+| Setup at SS, slice A0 | WNS >= 0 at 941 ps | +7.7 ps | signoff, run 46 |
+| Hold, slice A0 | >= 0 | +3.2 ps at FF | signoff, run 46 |
 | Setup at SS, top A0 | WNS >= 0 | -36.4 ps (47 endpoints, update bus into slice 5) | signoff, run 32 |
 | Hold, top A0 | >= 0 | -2.6 ps at FF, one scan input into slice 0 | signoff, run 32 |
 | Setup at SS, top B0 / slice B0 | WNS >= 0 | +37.2 ps placed, ideal clocks / +0.2 ps at global route | runs 7, 26 |
 | Lookups per cycle, four ports to four slices | >= 3.99 | 4.000 | bench `workload` |
 | Key-to-result latency | <= 22 cycles | 19 | bench `workload` |
-| Slice utilization A0 | 46% | 41.4% routed (cells over core less macros) | `make check-own`, run 34 |
-| SLVT share, slice A0 / top A0 | <= 25% | 20.1% / 1.3% routed | `make check-own`, runs 34, 31 |
+| Slice utilization A0 | 46% | 41.4% routed (cells over core less macros) | `make check-own`, run 44 |
+| SLVT share, slice A0 / top A0 | <= 25% | 20.1% / 1.3% routed | `make check-own`, runs 44, 31 |
 | Channels between slices | <= 12 um | 11.964 um | `make check-own`, run 31 |
-| Static IR drop, slice / top | 1.0% / 2.0% | passes / VDD 2.15%, VSS passes | signoff ir, runs 41, 32 |
+| Static IR drop, slice / top | 1.0% / 2.0% | passes / VDD 2.15%, VSS passes | signoff ir, runs 46, 32 |
 | IR drop, slice and top together | 3.0% | VDD 2.81%, VSS 1.37% (top share 2.15% against 2.0%) | `make check-own LEVEL=spurix_cls`, runs 28, 32 |
-| Clock slew at TT, slice / top | <= 60 ps | passes / passes | signoff clocks, runs 41, 32 |
-| Clock port skew at SS, slice / top | <= 47.05 ps | passes / 47.16 ps (4 of 1464) | signoff clocks, runs 41, 32 |
-| Slew, slice / top | <= 320 ps | passes / 32 pins up to 370 ps | signoff electrical, runs 41, 32 |
-| DRC and LVS, slice | clean | drc 0 (stock markers aside), lvs pass | signoff, run 41 |
+| Clock slew at TT, slice / top | <= 60 ps | passes / passes | signoff clocks, runs 46, 32 |
+| Clock port skew at SS, slice / top | <= 47.05 ps | passes / 47.16 ps (4 of 1464) | signoff clocks, runs 46, 32 |
+| Slew, slice / top | <= 320 ps | passes / 32 pins up to 370 ps | signoff electrical, runs 46, 32 |
+| DRC and LVS, slice | clean | drc 0 (stock markers aside), lvs pass | signoff, run 46 |
 | DRC and LVS, top | clean | drc 0 (stock markers aside), lvs pass | signoff, run 32 |
-| Router markers, slice / top | 0 | 0 / 1 (M3) | runs 41, 32 |
+| Router markers, slice / top | 0 | 0 / 1 (M3) | runs 46, 32 |
 | Flat timing, func at SS | WNS >= 0 | setup -400.6 ps, hold +10.2 ps (not rerun on run 32) | `make flat-timing`, runs 28, 31 |
 | Cells, slice / top | estimate 25,000 / 14,000 | 25,812 / 18,051 at synthesis | runs 28, 31 |
 | Bench coverage, lines / branches | >= 90% | 100% / 100% | signoff coverage |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 at both levels | signoff mutants |
-| Scan chains, final netlists of slice and top | every chain shifts | 10 of 10 at each level | `make scan-sim`, runs 34, 31 |
+| Scan chains, final netlists of slice and top | every chain shifts | 10 of 10 at each level | `make scan-sim`, runs 44, 31 |
 
 Closed: the specification, reference model and testbench (design, bench,
 coverage and mutants pass at both levels), placement of both levels in both
 revisions, clock trees, routing, fill and GDS of both levels in A0, with
 lvs, grid, power, gatesim, equiv, rtl, crossings and the timing checks that
-pass at both levels; the slice's setup, slew, clock slew, port skew, IR
-drop, drc and router markers (run 34), its hold (run 41), drc and lvs of the top (run 32); the
-handover proof, the four-state reset check, the scan shift simulation of
-the slice's final netlist of run 34 (10 of 10 chains) and the top's of run
-31, the own utilization, SLVT and channel checks, and the scan-input proof
-behind the top's functional false paths (slice: run 34).
+pass at both levels; the A0 slice's full sign-off (SIGNOFF PASS, run 46),
+drc and lvs of the top (run 32); the handover proof, the four-state reset
+check, the scan shift simulation of the slice's final netlist of run 44 (10
+of 10 chains) and the top's of run 31, the own utilization, SLVT and channel
+checks, and the scan-input proof behind the top's functional false paths
+(slice: run 44).
 
-Open: the items in `signoff/pending`. The slice misses setup by 3.7 ps on
-one input of the update bus, which its hold stage buffered without timing
-SS; that stage is to keep SS setup next. The top's setup is the largest: the
+Open: the items in `signoff/pending`, all at the top. The top's setup is the largest: the
 update bus runs from the leg to the far slices, about 650 um, and on the
 routed rebuild its launch registers are clocked about 100 ps after the mean
 of the top's registers, a hold buffer for slice 0 sits ahead of each bit's
