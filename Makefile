@@ -312,7 +312,7 @@ test-flow-check: slice-dplace
 
 .PHONY: top-synth top-floorplan top-scan top-pdn top-gplace top-stitch \
         top-resize top-dplace top-report top-place top-cts top-grt top-route \
-        top-route-spef top-eco top-eco-spef top-setup top-final top-gds top-picture top-power-sources
+        top-route-spef top-eco top-eco-spef top-setup top-drc-fix top-final top-gds top-picture top-power-sources
 
 # Stages run on four threads and the detailed routes and repair on eight. A
 # thread count changes the result, so each is fixed.
@@ -552,10 +552,21 @@ top-setup: top-eco-spef top-final-views
 	        ECO_SETUP_MARGIN=5 ROUTE_END_ITER=8 THREADS=$(TOP_ROUTE_THREADS) \
 	    flow/eco.sh $(TOP_LOGS)/setup.log flow/common/setup_eco.tcl
 
-top-final: top-setup top-final-views
+# The nets that the setup stage's router left markers on are routed again
+# (flow/common/drc_fix.tcl).
+top-drc-fix: top-setup
+	$(STAGE) $(TOP_BUILD)/drc_fix.stamp $(TOP_BUILD)/drc_fix.odb \
+	    $(TOP_BUILD)/setup.odb $(TOP_BUILD)/reports/setup_drc.rpt flow/common/drc_fix.tcl \
+	    $(TOP_FINAL_LOAD) -- \
+	    $(TOP_ROUTED) INPUT=$(TOP_BUILD)/setup.odb OUTPUT=$(TOP_BUILD)/drc_fix.odb $(TOP_SLICE_ENV) \
+	        LOAD=flow/spurix_cls/load.tcl DRC_REPORT=$(TOP_BUILD)/reports/setup_drc.rpt \
+	        DRC_FIX_REACH=0.6 DRC_FIX_SHIFT=1.5 THREADS=$(TOP_ROUTE_THREADS) ROUTE_END_ITER=8 \
+	    $(OPENROAD) $(TOP_LOGS)/drc_fix.log flow/common/drc_fix.tcl
+
+top-final: top-drc-fix top-final-views
 	$(STAGE) $(TOP_BUILD)/final.stamp $(TOP_BUILD)/final.odb \
-	    $(TOP_BUILD)/setup.odb flow/common/finish.tcl flow/spurix_cls/load_final.tcl $(TOP_FINAL_LOAD) -- \
-	    $(TOP_ROUTED) INPUT=$(TOP_BUILD)/setup.odb OUTPUT=$(TOP_BUILD)/final.odb $(TOP_SLICE_ENV) \
+	    $(TOP_BUILD)/drc_fix.odb flow/common/finish.tcl flow/spurix_cls/load_final.tcl $(TOP_FINAL_LOAD) -- \
+	    $(TOP_ROUTED) INPUT=$(TOP_BUILD)/drc_fix.odb OUTPUT=$(TOP_BUILD)/final.odb $(TOP_SLICE_ENV) \
 	        LOAD=flow/spurix_cls/load_final.tcl \
 	    $(OPENROAD) $(TOP_LOGS)/final.log flow/common/finish.tcl
 

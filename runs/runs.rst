@@ -116,6 +116,13 @@ No.  Level       Rev  Stage reached     WNS (ps)  TNS (ps)  Hold      Overflow  
                       (run 44)
 46   cls_slice   a0   sign-off          +7.7      n/a       +3.2      0         0      4,399 um2   slice_rework.rst
                       (run 44, PASS)
+47   spurix_cls  a0   routed repair     -18.6     -43.0     not       0         3      n/a         top_route.rst
+                      (run 42, slice                        read
+                      views of run 44)
+48   spurix_cls  a0   setup stage       +1.8      0.0       +6.8      0         3      n/a         top_route.rst
+                      (SS alone)
+49   spurix_cls  a0   sign-off          +1.8      n/a       +6.8      0         3      3,461 um2   top_route.rst
+                      (run 48)
 ===  ==========  ===  ================  ========  ========  ========  ========  =====  ==========  ==========================
 
 Runs 1 to 4 were made at commit ``119cfa2`` of the flow, run 5 on the flow
@@ -176,3 +183,10 @@ sessions with one corner's views alone on the final slice's own extraction,
 which equal sign-off's. Run 45 is its full sign-off, which failed only on
 the pending row of the closed setup miss; run 46 is the same command after
 that row was removed, and ends in SIGNOFF PASS.
+
+Runs 47 to 49 were made with the flow of commit ``122ba57`` (run 49 with
+the pending rows of that commit) on run 42's routed top and the final slice
+views of run 44. Run 47's slack is the setup stage's reading with the SS views alone on its
+own extraction (its hold at FF was not read); run 48's are readings of
+sessions with one corner's views alone on its extraction; run 49 is the
+full sign-off of run 48's final top.

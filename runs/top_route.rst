@@ -511,3 +511,79 @@ The repair stage (run 43) found 188 hold endpoints, inserted 385 hold
 buffers, touched 1,159 nets and routed them in 23 minutes; its passes ended
 at 3 markers. Its result was not timed, and the top's final database and
 sign-off were not run on it.
+
+15 Repair with the final slice views, setup at SS alone (runs 47 to 49)
+========================================================================
+
+The slice's final views changed with its hold stage (run 44), so the top's
+routed repair ran again on run 42's routed top (run 47). Before repair it
+read -99.0 ps of setup, TNS -3,458.9 ps and -29.9 ps of hold; it resized
+489 cells for setup, found 189 hold endpoints and inserted 386 hold
+buffers. Its first router attempt stopped with DRT-1231 on
+``u_crossbar/lk_key[404]$_DFF_P_/D``; the second (``flow/eco.sh``) routed
+1,154 touched nets to 3 markers.
+
+A session with the SS views alone on the repaired top's own extraction then
+read -18.6 ps of setup and TNS -43.0 ps (22 endpoints, all on the update
+bus into slices 4 and 5), where the repair had ended within its 5 ps margin:
+the repair times both corners in one session on estimated wires for the
+nets it touched, and its hold buffers came after its setup repair. The
+worst path runs from ``u_update_front/up_data[4]`` through four hold
+buffers ahead of the bit's split (98 ps at SS) and eight repeaters to
+slice 4. The new setup stage (``flow/common/setup_eco.tcl``, ``make
+top-setup``, run 48) repairs setup in such a session and routes again only
+what it touched. Buffer removal is left out of it: in a trial it crashed the
+repair (signal 11 in ``Resizer::stitchTrees`` under ``UnbufferMove``). It
+resized 39 cells (19 larger, 20 to a faster threshold) and routed 71 nets;
+the router's passes ended at the same 3 markers. One-corner sessions on its
+extraction read setup +1.8 ps at SS and hold +6.8 ps at FF.
+
+Sign-off of run 48's final top (run 49, ``signoff run signoff/spurix_cls.toml
+-D rev=a0 -j 13 --record``, 64 minutes) read setup +1.8 ps and hold +6.8 ps,
+as the one-corner sessions did, and closed slew, the VDD drop and the scan
+input's hold: their pending rows failed as stale. drc and levels pass. Its
+other failures:
+
+.. code-block:: text
+
+   fail unlisted/func: 9 crossings with no [[crossing]] entry: scan_in[8] (asynchronous)
+        to g_slice[0].u_slice.scan_in[8] (clk)
+   fail shorts: 1 shorts: VSS to g_port[1].u_key_port/_0917_ on M3 at 45.765 95.040 um
+   fail rules/Metal_Spacing/M3: 2: VSS and scan_en_tree_0_133_net at 99.873 119.904 um,
+        VSS and scan_en_tree_0_193_net at 110.889 133.944 um
+   fail port_skew/func/SS/clk: 0.067344 ns (at most 0.04705), g_port[0].u_key_port/entry_key[136]
+        at 0.9755, mean 0.9081; 93 of 1463 port registers over      (TT: 52.4 ps, 37 over)
+
+- Crossings: the functional constraints take the setup check off the core
+  scan inputs, which makes them asynchronous inputs to the command. They
+  reach only deselected scan inputs in that mode (the scan-input proof), so
+  they are listed as a static crossing with that reason; the check alone
+  (``--only crossings``, own out folder) then passes.
+- The short and the two spacing markers are the repair's last 3 markers:
+  each lies where a signal's M3 wire passes a VSS via stack under an M7
+  strap, at a pin under the strap. Routed again alone from fresh global
+  routes, the three nets came back with the same markers. The new stage
+  ``flow/common/drc_fix.tcl`` (``make top-drc-fix``) moves each cell with a
+  pin of a marker's net within 0.6 um of the marker 1.5 um along its row,
+  away from it, legalizes those cells alone and routes again their nets: 5
+  cells and 17 nets here.
+- Port skew: in a session of the SS views alone the key ports' 960
+  entry_key registers' clock arrivals spread over 100 ps, and the late ones
+  hang under two wire repeaters (``wire12592``, ``wire12591``) that the
+  clock-net repair put ahead of their leaf buffer in the leg. Not repaired
+  in this build.
+
+Flat timing (``make flat-timing``, on sign-off runs 46 and 49) fails: func
+at SS setup -52.9 ps and hold -52.2 ps, at FF hold -57.6 ps, shift hold
+-36.2 and -42.3 ps. The setup miss, ``u_update_front/up_data[3]`` to
+``g_slice[5].u_slice/up_data_q[3]``, launches at 1008 ps and captures at
+828 ps: on the routed top the top's registers are clocked about 180 ps
+after the slices' registers at SS, where the tree stage's estimate had
+balanced them within 1 ps (795.2 against 795.9 ps). The delay chain's
+elements, 113.7 um apart, read 90 to 100 ps each at SS on the routed wires.
+The hold misses are inputs (``upd_data[44]`` to
+``u_update_front/entry_data[44]``), whose budgets the flat session counts
+from a slice register, 141 ps ahead of the top's registers at FF, while the
+top's sign-off counts from one of the top's own. Both follow from that
+imbalance, which sign-off with the slice's views does not show as a miss;
+the chain is to be balanced on the routed top next.

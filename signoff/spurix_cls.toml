@@ -87,3 +87,15 @@ scheme = "qualified"
 from   = ["u_event_sender.delta"]
 to     = ["u_ring_node.counter"]
 reason = "the delta is held from before the request until the acknowledge returns, and the ring node adds it only on the synchronized request; the hold is proved in the handover proof"
+
+# The functional constraints take the setup check off the core scan inputs
+# (the hold check stays), which makes them asynchronous inputs here. With
+# scan_en held at 0 in that mode they reach only deselected scan inputs:
+# checks/scan_inputs.tcl proves on each level's netlist that they reach only
+# SI pins and the slices' scan inputs. Shift mode times the same links in
+# full at the shift clock.
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["g_slice[*].u_slice.scan_in"]
+reason = "core scan inputs into slice 0's scan inputs: held by the tester while scan_en is 0 and read only by deselected SI pins in functional mode; timed in full in shift mode"
