@@ -123,6 +123,9 @@ No.  Level       Rev  Stage reached     WNS (ps)  TNS (ps)  Hold      Overflow  
                       (SS alone)
 49   spurix_cls  a0   sign-off          +1.8      n/a       +6.8      0         3      3,461 um2   top_route.rst
                       (run 48)
+50   spurix_cls  a0   sign-off          +3.5      n/a       +8.0      0         0      3,461 um2   top_route.rst
+                      (cells moved
+                      off via stacks)
 ===  ==========  ===  ================  ========  ========  ========  ========  =====  ==========  ==========================
 
 Runs 1 to 4 were made at commit ``119cfa2`` of the flow, run 5 on the flow
@@ -190,3 +193,9 @@ views of run 44. Run 47's slack is the setup stage's reading with the SS views a
 own extraction (its hold at FF was not read); run 48's are readings of
 sessions with one corner's views alone on its extraction; run 49 is the
 full sign-off of run 48's final top.
+
+Run 50 was made with the flow of commit ``69042ad``: run 48 through the
+stage that moves the cells under the router's last markers
+(``make top-drc-fix``), whose router's passes ended at 0 markers, then the
+final and GDS stages and the full sign-off, which ends in SIGNOFF OPEN on
+the port skew alone.

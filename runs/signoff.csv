@@ -21,11 +21,11 @@ spurix_cls-a0,core_area_um2,265358
 spurix_cls-a0,die_area_um2,265873
 spurix_cls-a0,excepted_endpoints,546
 spurix_cls-a0,exceptions,18
-spurix_cls-a0,hold_slack_ns,0.006788
+spurix_cls-a0,hold_slack_ns,0.007961
 spurix_cls-a0,max_delays_ns,0.941
 spurix_cls-a0,period_ns,0.941
-spurix_cls-a0,power_mw,336.084
-spurix_cls-a0,setup_slack_ns,0.001815
+spurix_cls-a0,power_mw,336.085
+spurix_cls-a0,setup_slack_ns,0.003516
 spurix_cls-a0,synth_cells,18051
 spurix_cls-a0,timed_endpoints,14816
-spurix_cls-a0,wire_length_um,629389
+spurix_cls-a0,wire_length_um,629366

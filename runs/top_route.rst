@@ -587,3 +587,29 @@ from a slice register, 141 ps ahead of the top's registers at FF, while the
 top's sign-off counts from one of the top's own. Both follow from that
 imbalance, which sign-off with the slice's views does not show as a miss;
 the chain is to be balanced on the routed top next.
+
+16 Cells off the via stacks, sign-off open on port skew alone (run 50)
+======================================================================
+
+The marker stage moved 5 cells 1.5 um along their rows; legalized, they
+stand 0.5 to 2.2 um from where they were (the two scan registers
+``u_update_front/holdoff[0]`` and ``[1]`` changed rows with each other).
+It took the wires off 17 nets, the marker nets, the moved cells' other nets
+and two clock leaf nets among them, and the stage took 28 minutes on eight
+threads; its router's passes ended at 0 markers. Full
+sign-off (run 50, ``signoff run signoff/spurix_cls.toml -D rev=a0 -j 13
+--record``, 63 minutes, excerpt in ``spurix_cls-a0-signoff.txt``):
+
+.. code-block:: text
+
+   SIGNOFF OPEN spurix_cls-a0 (not signed off): 28 passed; open: clocks
+   fail port_skew/func/SS/clk: 0.067484 ns (at most 0.04705), 93 of 1463 port registers over
+   fail port_skew/func/TT/clk: 0.05253 ns (at most 0.04705), 37 of 1463 port registers over
+
+Setup is +3.5 ps at SS and hold +8.0 ps at FF (run 49: +1.8 and +6.8 ps);
+routing, lvs, drc, crossings, IR drop and every other check pass. The own
+checks on the same build (``make check-own LEVEL=spurix_cls``) pass: SLVT
+2.2%, channels 11.964 um, the scan-input proof, and the IR split (slice
+0.56%, top 1.34%, VDD 1.90% and VSS 1.65% in sum against 3%), so the
+``ir_shares`` row goes. The scan shift simulation of the final netlist
+shifts 10 of 10 chains.

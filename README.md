@@ -25,26 +25,26 @@ the flow of run 32. The A0 slice (run 44: run 34's routed slice through a
 hold stage at FF alone that leaves the endpoints short of setup at SS
 without margin) ends its full `signoff` run (run 46,
 `runs/cls_slice-a0-signoff.txt`) in **SIGNOFF PASS**: setup +7.7 ps at SS,
-hold +3.2 ps at FF, and every check passes. The
-top's last `signoff` run (run 32, flow of commit `30369a6`,
-`runs/spurix_cls-a0-signoff.txt`) ends in SIGNOFF FAIL: setup -36.4 ps on
-the update bus into slice 5, hold -2.6 ps on one scan input into slice 0,
-clock port skew 47.16 ps against 47.05, slew on 32 pins up to 370 ps, VDD
-drop 2.15% against 2%, 1 M3 router marker; drc and lvs pass. Since then the
-top's tree is balanced to the slices at both corners, its functional
-constraints take the setup check off the two scan links that cross the bar
-(with a proof), its grid has one more VDD strap, and its hold repairs keep
-within setup. Rebuilt so (runs 42 and 43, `runs/top_route.rst`, section
-14), it routes with 12 markers, reads -99.0 ps of setup and -29.9 ps of hold
-in the flow's own timer before the routed repair, and ends the repair with
-3 markers, untimed; it has not been signed off. Every miss has a row in
+hold +3.2 ps at FF, and every check passes. The top (run 48: run 42's routed top through its routed repair with those
+slice views, a setup repair timed at SS alone, and a stage that moves the
+cells under the router's last 3 markers off the power via stacks) ends its
+full `signoff` run (run 50, `runs/spurix_cls-a0-signoff.txt`) in SIGNOFF
+OPEN on one open miss: the clock port skew, 67.5 ps at SS against 47.05 ps
+(93 of 1463 port registers) and 52.5 ps at TT, on key-port registers in the
+leg that hang under two wire repeaters of the clock-net repair. Its setup
+(+3.5 ps at SS), hold (+8.0 ps at FF), slew, IR drop, crossings, routing,
+lvs and drc pass. Flat timing across the hierarchy fails (setup -52.9 ps,
+hold -57.6 ps): on the routed top its registers are clocked about 180 ps
+after the slices' registers at SS, which the tree stage's estimate had
+balanced (`runs/top_route.rst`, section 15). Every miss has a row in
 `signoff/pending` with its figure and cause. The B0 slice is globally routed
 without overflow; its detailed route was stopped at 25 markers. The B0 top
 is placed. The RTL is frozen at commit `5b0ca3a` (see below).
 
 Sign-off figures come from the slice's run 46 with the flow of commit
-`122ba57` (its own checks and scan simulation on the same build) and the top's run 32 with that of `30369a6` (both recorded in
-`runs/signoff.csv`), the top's own checks from run 31 unless named, flat timing from runs 28 and 31, placement and routing figures from the runs
+`122ba57` and the top's run 50 with that of `69042ad` (both recorded in
+`runs/signoff.csv`; each level's own checks and scan simulation on the same
+build), flat timing from sign-off runs 46 and 49, placement and routing figures from the runs
 named in `runs/runs.rst`, and bench figures from the bench of commit
 `5d98ab2`.
 
@@ -52,49 +52,50 @@ named in `runs/runs.rst`, and bench figures from the bench of commit
 |---|---|---|---|
 | Setup at SS, slice A0 | WNS >= 0 at 941 ps | +7.7 ps | signoff, run 46 |
 | Hold, slice A0 | >= 0 | +3.2 ps at FF | signoff, run 46 |
-| Setup at SS, top A0 | WNS >= 0 | -36.4 ps (47 endpoints, update bus into slice 5) | signoff, run 32 |
-| Hold, top A0 | >= 0 | -2.6 ps at FF, one scan input into slice 0 | signoff, run 32 |
+| Setup at SS, top A0 | WNS >= 0 | +3.5 ps | signoff, run 50 |
+| Hold, top A0 | >= 0 | +8.0 ps at FF | signoff, run 50 |
 | Setup at SS, top B0 / slice B0 | WNS >= 0 | +37.2 ps placed, ideal clocks / +0.2 ps at global route | runs 7, 26 |
 | Lookups per cycle, four ports to four slices | >= 3.99 | 4.000 | bench `workload` |
 | Key-to-result latency | <= 22 cycles | 19 | bench `workload` |
 | Slice utilization A0 | 46% | 41.4% routed (cells over core less macros) | `make check-own`, run 44 |
-| SLVT share, slice A0 / top A0 | <= 25% | 20.1% / 1.3% routed | `make check-own`, runs 44, 31 |
-| Channels between slices | <= 12 um | 11.964 um | `make check-own`, run 31 |
-| Static IR drop, slice / top | 1.0% / 2.0% | passes / VDD 2.15%, VSS passes | signoff ir, runs 46, 32 |
-| IR drop, slice and top together | 3.0% | VDD 2.81%, VSS 1.37% (top share 2.15% against 2.0%) | `make check-own LEVEL=spurix_cls`, runs 28, 32 |
-| Clock slew at TT, slice / top | <= 60 ps | passes / passes | signoff clocks, runs 46, 32 |
-| Clock port skew at SS, slice / top | <= 47.05 ps | passes / 47.16 ps (4 of 1464) | signoff clocks, runs 46, 32 |
-| Slew, slice / top | <= 320 ps | passes / 32 pins up to 370 ps | signoff electrical, runs 46, 32 |
+| SLVT share, slice A0 / top A0 | <= 25% | 20.1% / 2.2% routed | `make check-own`, runs 44, 48 |
+| Channels between slices | <= 12 um | 11.964 um | `make check-own`, run 48 |
+| Static IR drop, slice / top | 1.0% / 2.0% | passes / passes | signoff ir, runs 46, 50 |
+| IR drop, slice and top together | 3.0% | VDD 1.90%, VSS 1.65% (slice 0.56%, top 1.34%) | `make check-own LEVEL=spurix_cls`, runs 46, 50 |
+| Clock slew at TT, slice / top | <= 60 ps | passes / passes | signoff clocks, runs 46, 50 |
+| Clock port skew at SS, slice / top | <= 47.05 ps | passes / 67.5 ps (93 of 1463) | signoff clocks, runs 46, 50 |
+| Slew, slice / top | <= 320 ps | passes / passes | signoff electrical, runs 46, 50 |
 | DRC and LVS, slice | clean | drc 0 (stock markers aside), lvs pass | signoff, run 46 |
-| DRC and LVS, top | clean | drc 0 (stock markers aside), lvs pass | signoff, run 32 |
-| Router markers, slice / top | 0 | 0 / 1 (M3) | runs 46, 32 |
-| Flat timing, func at SS | WNS >= 0 | setup -400.6 ps, hold +10.2 ps (not rerun on run 32) | `make flat-timing`, runs 28, 31 |
+| DRC and LVS, top | clean | drc 0 (stock markers aside), lvs pass | signoff, run 50 |
+| Router markers, slice / top | 0 | 0 / 0 | runs 46, 50 |
+| Flat timing, func at SS | WNS >= 0 | setup -52.9 ps, hold -52.2 ps (at FF -57.6 ps) | `make flat-timing`, runs 46, 49 |
 | Cells, slice / top | estimate 25,000 / 14,000 | 25,812 / 18,051 at synthesis | runs 28, 31 |
 | Bench coverage, lines / branches | >= 90% | 100% / 100% | signoff coverage |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 at both levels | signoff mutants |
-| Scan chains, final netlists of slice and top | every chain shifts | 10 of 10 at each level | `make scan-sim`, runs 44, 31 |
+| Scan chains, final netlists of slice and top | every chain shifts | 10 of 10 at each level | `make scan-sim`, runs 44, 48 |
 
 Closed: the specification, reference model and testbench (design, bench,
 coverage and mutants pass at both levels), placement of both levels in both
-revisions, clock trees, routing, fill and GDS of both levels in A0, with
-lvs, grid, power, gatesim, equiv, rtl, crossings and the timing checks that
-pass at both levels; the A0 slice's full sign-off (SIGNOFF PASS, run 46),
-drc and lvs of the top (run 32); the handover proof, the four-state reset
-check, the scan shift simulation of the slice's final netlist of run 44 (10
-of 10 chains) and the top's of run 31, the own utilization, SLVT and channel
-checks, and the scan-input proof behind the top's functional false paths
-(slice: run 44).
+revisions, clock trees, routing, fill and GDS of both levels in A0; the A0
+slice's full sign-off (SIGNOFF PASS, run 46); at the top (run 50) every
+`signoff` check but the clocks check's port skew: setup, hold, slew, IR
+drop, crossings, routing, drc, lvs, grid, power, gatesim, equiv, rtl and
+the timing checks; the handover proof, the four-state reset check, the
+scan shift simulation of both levels' final netlists (10 of 10 chains, runs
+44 and 48), the own utilization, SLVT and channel checks, and the
+scan-input proof behind the top's functional false paths.
 
-Open: the items in `signoff/pending`, all at the top. The top's setup is the largest: the
-update bus runs from the leg to the far slices, about 650 um, and on the
-routed rebuild its launch registers are clocked about 100 ps after the mean
-of the top's registers, a hold buffer for slice 0 sits ahead of each bit's
-split, and the spine's repeaters are small (`runs/top_route.rst`, section
-13). The repair on the routed database is in the chain at both levels. The
-B0 slice's detailed route and the B0 top are still to come. Flat timing has
-run on runs 28 and 31 and fails (see the table and `signoff/pending`). The
-port registers' skew is measured by the `signoff` command's clocks check, so
-no own script repeats it.
+Open: the items in `signoff/pending`, all at the top. The port skew comes
+from the key ports' registers in the leg, whose clock arrivals spread over
+100 ps under two wire repeaters of the clock-net repair. Flat timing fails
+because the top's registers are clocked about 180 ps after the slices' on
+the routed top, where the tree stage's estimate had balanced them within
+1 ps; the delay chain's elements read 90 to 100 ps each at SS on their
+routed wires. The chain is to be balanced on the routed top, which also moves the
+input budgets that the flat session counts from a slice register. The B0 slice's detailed
+route and the B0 top are still to come. The port registers' skew is
+measured by the `signoff` command's clocks check, so no own script repeats
+it.
 
 ### RTL freeze
 
