@@ -613,3 +613,7 @@ checks on the same build (``make check-own LEVEL=spurix_cls``) pass: SLVT
 0.56%, top 1.34%, VDD 1.90% and VSS 1.65% in sum against 3%), so the
 ``ir_shares`` row goes. The scan shift simulation of the final netlist
 shifts 10 of 10 chains.
+
+Flat timing on sign-off runs 46 and 50 (``make flat-timing``) still fails,
+on the same paths as on run 49: func at SS setup -51.2 ps and hold
+-50.7 ps, at FF hold -56.5 ps, shift hold -34.9 ps at SS and -41.2 ps at FF.

@@ -33,8 +33,8 @@ OPEN on one open miss: the clock port skew, 67.5 ps at SS against 47.05 ps
 (93 of 1463 port registers) and 52.5 ps at TT, on key-port registers in the
 leg that hang under two wire repeaters of the clock-net repair. Its setup
 (+3.5 ps at SS), hold (+8.0 ps at FF), slew, IR drop, crossings, routing,
-lvs and drc pass. Flat timing across the hierarchy fails (setup -52.9 ps,
-hold -57.6 ps): on the routed top its registers are clocked about 180 ps
+lvs and drc pass. Flat timing across the hierarchy fails (setup -51.2 ps,
+hold -56.5 ps): on the routed top its registers are clocked about 180 ps
 after the slices' registers at SS, which the tree stage's estimate had
 balanced (`runs/top_route.rst`, section 15). Every miss has a row in
 `signoff/pending` with its figure and cause. The B0 slice is globally routed
@@ -44,7 +44,7 @@ is placed. The RTL is frozen at commit `5b0ca3a` (see below).
 Sign-off figures come from the slice's run 46 with the flow of commit
 `122ba57` and the top's run 50 with that of `69042ad` (both recorded in
 `runs/signoff.csv`; each level's own checks and scan simulation on the same
-build), flat timing from sign-off runs 46 and 49, placement and routing figures from the runs
+build), flat timing from sign-off runs 46 and 50, placement and routing figures from the runs
 named in `runs/runs.rst`, and bench figures from the bench of commit
 `5d98ab2`.
 
@@ -68,7 +68,7 @@ named in `runs/runs.rst`, and bench figures from the bench of commit
 | DRC and LVS, slice | clean | drc 0 (stock markers aside), lvs pass | signoff, run 46 |
 | DRC and LVS, top | clean | drc 0 (stock markers aside), lvs pass | signoff, run 50 |
 | Router markers, slice / top | 0 | 0 / 0 | runs 46, 50 |
-| Flat timing, func at SS | WNS >= 0 | setup -52.9 ps, hold -52.2 ps (at FF -57.6 ps) | `make flat-timing`, runs 46, 49 |
+| Flat timing, func at SS | WNS >= 0 | setup -51.2 ps, hold -50.7 ps (at FF -56.5 ps) | `make flat-timing`, runs 46, 50 |
 | Cells, slice / top | estimate 25,000 / 14,000 | 25,812 / 18,051 at synthesis | runs 28, 31 |
 | Bench coverage, lines / branches | >= 90% | 100% / 100% | signoff coverage |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 at both levels | signoff mutants |
