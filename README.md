@@ -21,7 +21,7 @@ behaviour in `doc/interface.rst`, the review findings in
 
 The design is **not signed off** as a whole: the slice of A0 is, the top
 is not. Both levels of A0 have been routed to GDS by `make`, the top last on
-the flow of run 32. The A0 slice (run 44: run 34's routed slice through a
+the flow of commit `69042ad` (run 50). The A0 slice (run 44: run 34's routed slice through a
 hold stage at FF alone that leaves the endpoints short of setup at SS
 without margin) ends its full `signoff` run (run 46,
 `runs/cls_slice-a0-signoff.txt`) in **SIGNOFF PASS**: setup +7.7 ps at SS,
