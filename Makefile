@@ -312,7 +312,8 @@ test-flow-check: slice-dplace
 
 .PHONY: top-synth top-floorplan top-scan top-pdn top-gplace top-stitch \
         top-resize top-dplace top-report top-place top-cts top-grt top-route \
-        top-route-spef top-eco top-eco-spef top-setup top-drc-fix top-final top-gds top-picture top-power-sources
+        top-route-spef top-eco top-eco-spef top-setup top-drc-fix top-drc-fix-spef top-skew \
+        top-skew-spef top-skew-setup top-skew-setup-spef top-hold-guard top-hold-guard-top top-hold top-final top-gds top-picture top-power-sources
 
 # Stages run on four threads and the detailed routes and repair on eight. A
 # thread count changes the result, so each is fixed.
@@ -563,10 +564,92 @@ top-drc-fix: top-setup
 	        DRC_FIX_REACH=0.6 DRC_FIX_SHIFT=1.5 THREADS=$(TOP_ROUTE_THREADS) ROUTE_END_ITER=8 \
 	    $(OPENROAD) $(TOP_LOGS)/drc_fix.log flow/common/drc_fix.tcl
 
-top-final: top-drc-fix top-final-views
+# The port registers' clock branches that the clock-net repair lengthened
+# are shortened (flow/spurix_cls/skew_fix.tcl): on run 50 sign-off read the
+# key ports' registers 67.5 ps after the mean at SS, against 47.05 ps, all
+# under one tree buffer and the two repeaters below it. Timed at SS, where
+# the spread is widest, on the extraction of the database before it.
+top-drc-fix-spef: top-drc-fix
+	$(STAGE) $(TOP_BUILD)/drc_fix_spef.stamp $(TOP_BUILD)/drc_fix.spef \
+	    $(TOP_BUILD)/drc_fix.odb flow/common/extract.tcl flow/common/parasitics.tcl $(KIT_TCL) -- \
+	    env INPUT=$(TOP_BUILD)/drc_fix.odb OUTPUT=$(TOP_BUILD)/drc_fix.spef \
+	    $(OPENROAD) $(TOP_LOGS)/drc_fix_spef.log flow/common/extract.tcl
+
+top-skew: top-drc-fix-spef top-final-views
+	$(STAGE) $(TOP_BUILD)/skew.stamp $(TOP_BUILD)/skew.odb \
+	    $(TOP_BUILD)/drc_fix.odb $(TOP_BUILD)/drc_fix.spef flow/spurix_cls/skew_fix.tcl \
+	    flow/spurix_cls/load_corner.tcl flow/common/eco_reroute.tcl flow/common/parasitics.tcl \
+	    $(KIT_TCL) $(TOP_SDC) $(TOP_SLICE_VIEWS) -- \
+	    env INPUT=$(TOP_BUILD)/drc_fix.odb SPEF=$(TOP_BUILD)/drc_fix.spef OUTPUT=$(TOP_BUILD)/skew.odb \
+	        $(TOP_SLICE_ENV) LOAD=flow/spurix_cls/load_corner.tcl CORNER=ss SDC=$(TOP_SDC) \
+	        SKEW_LATE_PS=45 SKEW_FIX_MASTER=BUFx16f_ASAP7_75t_L \
+	        ROUTE_END_ITER=8 THREADS=$(TOP_ROUTE_THREADS) \
+	    flow/eco.sh $(TOP_LOGS)/skew.log flow/spurix_cls/skew_fix.tcl
+
+# The shortened branch clocks 93 key-port registers about 50 ps earlier: on
+# run 51 a session of the SS views alone then read setup -2.3 ps at
+# g_port[0].u_key_port/entry_key[10], and one of the FF views alone hold
+# -4.7 ps on scan inputs fed from those registers. Setup is repaired at SS
+# alone (flow/common/setup_eco.tcl), then hold at FF alone
+# (flow/common/hold_eco.tcl), which leaves without margin the endpoints that
+# a session of the SS views lists with under 35 ps of setup slack, as the
+# slice's hold stage does.
+top-skew-spef: top-skew
+	$(STAGE) $(TOP_BUILD)/skew_spef.stamp $(TOP_BUILD)/skew.spef \
+	    $(TOP_BUILD)/skew.odb flow/common/extract.tcl flow/common/parasitics.tcl $(KIT_TCL) -- \
+	    env INPUT=$(TOP_BUILD)/skew.odb OUTPUT=$(TOP_BUILD)/skew.spef \
+	    $(OPENROAD) $(TOP_LOGS)/skew_spef.log flow/common/extract.tcl
+
+top-skew-setup: top-skew-spef top-final-views
+	$(STAGE) $(TOP_BUILD)/skew_setup.stamp $(TOP_BUILD)/skew_setup.odb \
+	    $(TOP_BUILD)/skew.odb $(TOP_BUILD)/skew.spef flow/common/setup_eco.tcl \
+	    flow/spurix_cls/load_corner.tcl flow/common/eco_reroute.tcl flow/common/parasitics.tcl \
+	    $(KIT_TCL) $(TOP_SDC) $(TOP_SLICE_VIEWS) -- \
+	    env INPUT=$(TOP_BUILD)/skew.odb SPEF=$(TOP_BUILD)/skew.spef OUTPUT=$(TOP_BUILD)/skew_setup.odb \
+	        $(TOP_SLICE_ENV) LOAD=flow/spurix_cls/load_corner.tcl CORNER=ss SDC=$(TOP_SDC) \
+	        ECO_SETUP_MARGIN=5 ROUTE_END_ITER=8 THREADS=$(TOP_ROUTE_THREADS) \
+	    flow/eco.sh $(TOP_LOGS)/skew_setup.log flow/common/setup_eco.tcl
+
+top-skew-setup-spef: top-skew-setup
+	$(STAGE) $(TOP_BUILD)/skew_setup_spef.stamp $(TOP_BUILD)/skew_setup.spef \
+	    $(TOP_BUILD)/skew_setup.odb flow/common/extract.tcl flow/common/parasitics.tcl $(KIT_TCL) -- \
+	    env INPUT=$(TOP_BUILD)/skew_setup.odb OUTPUT=$(TOP_BUILD)/skew_setup.spef \
+	    $(OPENROAD) $(TOP_LOGS)/skew_setup_spef.log flow/common/extract.tcl
+
+top-hold-guard: top-skew-setup-spef top-final-views
+	$(STAGE) $(TOP_BUILD)/hold_guard.stamp $(TOP_BUILD)/hold_guard.txt \
+	    $(TOP_BUILD)/skew_setup.odb $(TOP_BUILD)/skew_setup.spef flow/common/setup_guard.tcl \
+	    flow/spurix_cls/load_corner.tcl flow/common/parasitics.tcl $(KIT_TCL) $(TOP_SDC) $(TOP_SLICE_VIEWS) -- \
+	    env INPUT=$(TOP_BUILD)/skew_setup.odb SPEF=$(TOP_BUILD)/skew_setup.spef OUTPUT=$(TOP_BUILD)/hold_guard.txt \
+	        $(TOP_SLICE_ENV) LOAD=flow/spurix_cls/load_corner.tcl CORNER=ss SDC=$(TOP_SDC) GUARD_PS=35 \
+	    $(OPENROAD) $(TOP_LOGS)/hold_guard.log flow/common/setup_guard.tcl
+
+# The hold stage finds a guarded endpoint by an escaped name pattern, which
+# matches no bus pin of a slice instance (g_slice[5].u_slice/up_data[3]), so
+# the slices' pins are left out of its list. Its margin pass reaches them
+# only where hold at FF is under its 4 ps margin; sign-off run 50 read the
+# top's worst hold at +8.0 ps, and the branch that this stage's input
+# shortened feeds no slice pin.
+top-hold-guard-top: top-hold-guard
+	$(STAGE) $(TOP_BUILD)/hold_guard_top.stamp $(TOP_BUILD)/hold_guard_top.txt \
+	    $(TOP_BUILD)/hold_guard.txt -- \
+	    sh -c 'grep -v "^g_slice\[" $(TOP_BUILD)/hold_guard.txt > $(TOP_BUILD)/hold_guard_top.txt; test $$? -le 1'
+
+top-hold: top-hold-guard-top
+	$(STAGE) $(TOP_BUILD)/hold.stamp $(TOP_BUILD)/hold.odb \
+	    $(TOP_BUILD)/skew_setup.odb $(TOP_BUILD)/skew_setup.spef $(TOP_BUILD)/hold_guard_top.txt \
+	    flow/common/hold_eco.tcl flow/spurix_cls/load_corner.tcl flow/common/eco_reroute.tcl \
+	    flow/common/parasitics.tcl $(KIT_TCL) $(TOP_SDC) $(TOP_SLICE_VIEWS) -- \
+	    env INPUT=$(TOP_BUILD)/skew_setup.odb SPEF=$(TOP_BUILD)/skew_setup.spef OUTPUT=$(TOP_BUILD)/hold.odb \
+	        $(TOP_SLICE_ENV) LOAD=flow/spurix_cls/load_corner.tcl CORNER=ff SDC=$(TOP_SDC) \
+	        HOLD_GUARD=$(TOP_BUILD)/hold_guard_top.txt ECO_HOLD_MARGIN=4 ROUTE_END_ITER=8 \
+	        THREADS=$(TOP_ROUTE_THREADS) \
+	    flow/eco.sh $(TOP_LOGS)/hold.log flow/common/hold_eco.tcl
+
+top-final: top-hold top-final-views
 	$(STAGE) $(TOP_BUILD)/final.stamp $(TOP_BUILD)/final.odb \
-	    $(TOP_BUILD)/drc_fix.odb flow/common/finish.tcl flow/spurix_cls/load_final.tcl $(TOP_FINAL_LOAD) -- \
-	    $(TOP_ROUTED) INPUT=$(TOP_BUILD)/drc_fix.odb OUTPUT=$(TOP_BUILD)/final.odb $(TOP_SLICE_ENV) \
+	    $(TOP_BUILD)/hold.odb flow/common/finish.tcl flow/spurix_cls/load_final.tcl $(TOP_FINAL_LOAD) -- \
+	    $(TOP_ROUTED) INPUT=$(TOP_BUILD)/hold.odb OUTPUT=$(TOP_BUILD)/final.odb $(TOP_SLICE_ENV) \
 	        LOAD=flow/spurix_cls/load_final.tcl \
 	    $(OPENROAD) $(TOP_LOGS)/final.log flow/common/finish.tcl
 

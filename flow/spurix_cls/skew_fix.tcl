@@ -1,0 +1,208 @@
+# ==============================================================================
+# skew_fix.tcl          Port registers' clock branches shortened on the routed top
+# ==============================================================================
+# Sign-off holds every register on a port path within 5% of the period of
+# the mean clock arrival of such registers, at every corner. On the routed
+# top of run 50 it read 67.5 ps at SS: 93 of the key ports' registers sat
+# under one tree buffer (clkbuf_5_1__f_clk_regs) that the tree builder had
+# put 22 um west of its parent and 40 um north of its leaves, and the
+# clock-net repair then put two repeaters (wire12592, wire12591) on the way
+# down to the leaf buffers: two stages and 70 um of detour that no other
+# branch has.
+#
+# This stage reads the SS views alone and the extraction of its input, finds
+# the port registers whose clock arrives more than SKEW_LATE_PS after their
+# clock's mean, and walks up from each one's leaf buffer. Where the path from
+# the tree buffer above to the leaf buffers passes through repeaters of the
+# clock-net repair (cells named wire* or max_length*), the repeaters are
+# taken out, the leaf buffers and any other load below them connect to the
+# tree buffer, and the tree buffer moves to the centre of its new loads,
+# taking the stronger SKEW_FIX_MASTER for the longer net that it now drives.
+# Only the cells and nets so changed are placed and routed again
+# (eco_reroute.tcl); every other wire stays as it was. A late register whose
+# branch has no such repeater is listed and left alone, and the stage fails
+# if it found late registers and changed nothing.
+
+source $::env(LOAD)
+source flow/common/parasitics.tcl
+read_routed_parasitics $::env(SPEF) $::env(CORNER)
+# The constraints are read again on the extracted wires, as sign-off reads them.
+read_sdc $::env(SDC)
+
+set block      [ord::get_db_block]
+set dbu        [$block getDbUnitsPerMicron]
+set report_dir [file dirname $::env(OUTPUT)]/reports
+file mkdir $report_dir
+set late_ps    $::env(SKEW_LATE_PS)
+set master     [[ord::get_db] findMaster $::env(SKEW_FIX_MASTER)]
+if {$master eq "NULL"} {
+    error "skew_fix: no master $::env(SKEW_FIX_MASTER)"
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return NULL
+}
+
+proc is_repeater {inst} {
+    regexp {^(wire|max_length)[0-9]+$} [$inst getName]
+}
+
+# The clock whose port a clock pin hangs from: the net at the top of its
+# buffer chain belongs to a port of the design.
+proc clock_of {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} { return "" }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} { return "" }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# ------------------------------------------------------------------------------
+# Port registers and their clock arrivals
+# ------------------------------------------------------------------------------
+# The registers that the functional inputs reach and that reach the outputs,
+# as sign-off counts them. Test, scan and reset inputs are left out: in the
+# functional mode they are constants or asynchronous.
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+    if {![regexp {^(scan_|test_mode|rst_n|ring_rst_n)} [get_full_name $port]]} {
+        lappend inputs $port
+    }
+}
+set registers {}
+foreach cell [concat [get_fanout -from $inputs -flat -endpoints_only -only_cells] \
+                     [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells]] {
+    set pin [sta::find_pin [get_full_name $cell]/CLK]
+    if {$pin eq "NULL"} continue
+    dict set registers [get_full_name $cell] $pin
+}
+if {[dict size $registers] == 0} {
+    error "skew_fix: no port register found"
+}
+
+# Clock arrivals, in the libraries' unit (ps), by clock.
+set arrivals {}
+dict for {name pin} $registers {
+    set iterm [sta::sta_to_db_pin $pin]
+    set clock [clock_of $iterm]
+    if {$clock eq ""} {
+        error "skew_fix: the clock of $name is not traced to a port"
+    }
+    dict lappend arrivals $clock [list $iterm [get_property $pin arrival_max_rise]]
+}
+
+proc report_arrivals {arrivals late_ps} {
+    set late {}
+    dict for {clock items} $arrivals {
+        set sum 0.0
+        foreach item $items { set sum [expr {$sum + [lindex $item 1]}] }
+        set mean [expr {$sum / [llength $items]}]
+        set worst 0.0
+        set over 0
+        foreach item $items {
+            set deviation [expr {[lindex $item 1] - $mean}]
+            if {abs($deviation) > abs($worst)} { set worst $deviation }
+            if {$deviation > $late_ps} {
+                incr over
+                lappend late [lindex $item 0]
+            }
+        }
+        puts [format "skew_fix: %s: %d port registers, mean arrival %.1f ps, worst %+.1f ps, %d later than %.1f ps" \
+            $clock [llength $items] $mean $worst $over $late_ps]
+    }
+    return $late
+}
+set late [report_arrivals $arrivals $late_ps]
+
+# ------------------------------------------------------------------------------
+# Branches
+# ------------------------------------------------------------------------------
+# For each late register: the repeaters between its leaf buffer and the
+# first tree buffer above, and that tree buffer.
+set roots {}
+set unmatched {}
+foreach iterm $late {
+    set leaf [driver_of [$iterm getNet]]
+    set above [driver_of [[$leaf findITerm A] getNet]]
+    set repeaters 0
+    while {$above ne "NULL" && [is_repeater $above]} {
+        incr repeaters
+        set above [driver_of [[$above findITerm A] getNet]]
+    }
+    if {$repeaters == 0 || $above eq "NULL"} {
+        lappend unmatched [$leaf getName]
+        continue
+    }
+    dict set roots [$above getName] $above
+}
+foreach name [lsort -unique $unmatched] {
+    puts "skew_fix: leaf $name has no repeater above it; left as it is"
+}
+if {[llength $late] && [dict size $roots] == 0} {
+    error "skew_fix: [llength $late] late port registers, and no branch with repeaters above them"
+}
+
+source flow/common/eco_reroute.tcl
+set before [eco_snapshot]
+global_route -start_incremental
+
+dict for {name root} $roots {
+    set root_net [[$root findITerm Y] getNet]
+    # Below the root: repeaters, walked through, and the loads under them.
+    set repeaters {}
+    set loads {}
+    set queue [list $root_net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_repeater $inst]} {
+                lappend repeaters $inst
+                lappend queue [[$inst findITerm Y] getNet]
+            } elseif {$net ne $root_net} {
+                lappend loads $iterm
+            }
+        }
+    }
+    # The loads go on the root's net; the repeaters and their nets go.
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $root_net
+    }
+    foreach inst $repeaters {
+        set net [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+    # The root stands at the centre of all that its net now loads.
+    set x 0
+    set y 0
+    set count 0
+    foreach iterm [$root_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] lx ly
+        incr x $lx
+        incr y $ly
+        incr count
+    }
+    lassign [$root getLocation] x0 y0
+    $root swapMaster $master
+    $root setLocation [expr {$x / $count}] [expr {$y / $count}]
+    puts [format "skew_fix: %s: %d repeaters taken out, %d loads now, moved from (%.3f, %.3f) to (%.3f, %.3f) um as %s" \
+        $name [llength $repeaters] $count [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] \
+        [expr {double($x) / $count / $dbu}] [expr {double($y) / $count / $dbu}] [$master getName]]
+}
+global_connect
+
+eco_reroute $before $report_dir
+write_db $::env(OUTPUT)
