@@ -126,6 +126,11 @@ No.  Level       Rev  Stage reached     WNS (ps)  TNS (ps)  Hold      Overflow  
 50   spurix_cls  a0   sign-off          +3.5      n/a       +8.0      0         0      3,461 um2   top_route.rst
                       (cells moved
                       off via stacks)
+51   spurix_cls  a0   clock branch      -2.3      -2.3      -4.7      0         0      n/a         top_route.rst
+                      shortened
+52   spurix_cls  a0   setup and hold    +5.4      0.0       +6.7      0         0      n/a         top_route.rst
+                      stages
+53   spurix_cls  a0   sign-off          +5.4      n/a       +6.7      0         0      3,462 um2   top_route.rst
 ===  ==========  ===  ================  ========  ========  ========  ========  =====  ==========  ==========================
 
 Runs 1 to 4 were made at commit ``119cfa2`` of the flow, run 5 on the flow
@@ -199,3 +204,10 @@ stage that moves the cells under the router's last markers
 (``make top-drc-fix``), whose router's passes ended at 0 markers, then the
 final and GDS stages and the full sign-off, which ends in SIGNOFF OPEN on
 the port skew alone.
+
+Runs 51 and 52 were made with the flow of commit ``5347fc8`` on run 50's
+routed top: the stage that shortens the port registers' clock branch, then
+the setup stage at SS and the hold stage at FF. Their slack is the reading
+of sessions with one corner's views alone on each stage's own extraction
+(setup at SS, hold at FF). Run 53 is the full sign-off of run 52's final
+top, which ends in SIGNOFF PASS.

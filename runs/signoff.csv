@@ -16,16 +16,16 @@ cls_slice-a0,timed_endpoints,20618
 cls_slice-a0,wire_length_um,304306
 spurix_cls-a0,bench_latency_cycles,19
 spurix_cls-a0,bench_lookups_per_cycle,4
-spurix_cls-a0,cell_area_um2,3461.1
+spurix_cls-a0,cell_area_um2,3461.58
 spurix_cls-a0,core_area_um2,265358
 spurix_cls-a0,die_area_um2,265873
 spurix_cls-a0,excepted_endpoints,546
 spurix_cls-a0,exceptions,18
-spurix_cls-a0,hold_slack_ns,0.007961
+spurix_cls-a0,hold_slack_ns,0.006667
 spurix_cls-a0,max_delays_ns,0.941
 spurix_cls-a0,period_ns,0.941
-spurix_cls-a0,power_mw,336.085
-spurix_cls-a0,setup_slack_ns,0.003516
+spurix_cls-a0,power_mw,336.075
+spurix_cls-a0,setup_slack_ns,0.005369
 spurix_cls-a0,synth_cells,18051
 spurix_cls-a0,timed_endpoints,14816
-spurix_cls-a0,wire_length_um,629366
+spurix_cls-a0,wire_length_um,629335

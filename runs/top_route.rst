@@ -617,3 +617,121 @@ shifts 10 of 10 chains.
 Flat timing on sign-off runs 46 and 50 (``make flat-timing``) still fails,
 on the same paths as on run 49: func at SS setup -51.2 ps and hold
 -50.7 ps, at FF hold -56.5 ps, shift hold -34.9 ps at SS and -41.2 ps at FF.
+
+17 Port registers' clock branch shortened (runs 51 to 53)
+=========================================================
+
+Run 50's one open check was the port skew. A session of the SS views alone
+on the extraction of its routed top (``make top-drc-fix-spef``) lists the
+same registers as sign-off: 1463 port registers of ``clk``, mean arrival
+966.2 ps, worst +67.5 ps. All 93 registers more than 45 ps late hang under
+one tree buffer, ``clkbuf_5_1__f_clk_regs``, which the tree builder placed
+at (24.8, 109.9) um, 22 um west of its parent and 40 um north of its
+leaves (x about 46 um, y 8 to 68 um), and under two repeaters that the
+clock-net repair then put on the way down (``wire12592``, a BUFx6f, and
+``wire12591``, a BUFx12f): 53 ps of two stages and their detour that no
+other branch has. The next-latest registers (+35 to +40 ps) sit under
+``clkbuf_5_10__f_clk_regs`` and two repeaters of the same repair.
+
+The new stage (``flow/spurix_cls/skew_fix.tcl``, ``make top-skew``, run 51)
+finds the port registers more than 45 ps after their clock's mean, walks up
+from their leaf buffers through the repair's repeaters to the tree buffer,
+takes the repeaters out, connects their loads to the tree buffer, moves it
+to the centre of its loads and gives it a BUFx16f for the longer net:
+
+.. code-block:: text
+
+   skew_fix: clk: 1463 port registers, mean arrival 966.2 ps, worst +67.5 ps, 93 later than 45.0 ps
+   skew_fix: clkbuf_5_1__f_clk_regs: 2 repeaters taken out, 14 loads now, moved from
+             (24.840, 109.890) to (46.012, 46.922) um as BUFx16f_ASAP7_75t_L
+   eco: 4 nets touched, 2 wires taken off
+
+Its router's passes left 101, 73, 64, 11, 11 and 0 markers (about 30
+minutes on eight threads). Sessions of one corner's views alone on its
+extraction then read the port registers from -29.7 to +43.3 ps of their
+mean at SS and from -22.7 to +30.9 ps at FF, against 47.05 ps. The branch's
+registers now capture about 50 ps earlier, which cost setup at SS on the
+key inputs into them (``key_data[10]`` to
+``g_port[0].u_key_port/entry_key[10]``, -2.3 ps; the input path runs
+through twelve hold buffers) and hold at FF on the scan inputs that they
+feed (-4.7 ps, TNS -26.2 ps, 11 endpoints).
+
+Run 52 repairs both, each in a session of one corner's views, as for the
+slice: the setup stage (``make top-skew-setup``) swapped 3 cells to a
+faster threshold (+5.3 ps); the setup guard listed 410 endpoints with under
+35 ps of setup slack at SS, of which the 82 slice pins are left out
+(``make top-hold-guard-top``), because the hold stage finds a guarded
+endpoint by an escaped name pattern, which matches no bus pin of a slice
+instance; the hold stage then inserted 11 buffers (-4.7 to +6.8 ps), the
+guarded endpoints holding 15.0 ps or more, and its router's passes ended at
+0 markers after 26 minutes. On the extraction of its result the SS session
+reads setup +5.4 ps and the port registers within -29.7 to +43.3 ps, and the
+FF session hold +6.7 ps.
+
+The port skew's pending row was taken out before the full sign-off of run
+52's final top (run 53, ``signoff run signoff/spurix_cls.toml -D rev=a0 -j 13
+--record``, 64 minutes on a machine shared with the B0 slice's repair;
+excerpt in ``spurix_cls-a0-signoff.txt``), which ends in SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed, 1123 s
+   pass port_skew/func/SS/clk: 0.042621 ns (at most 0.04705), u_update_front/entry_data[60]$_DFFE_PP_/CLK
+        at 0.9452, mean 0.9026; 0 of 1463 port registers over      (TT 34.5 ps, FF 30.6 ps)
+   figures: ... setup_slack_ns=0.005369 hold_slack_ns=0.006667 ...
+   SIGNOFF PASS spurix_cls-a0: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The latest port registers are now those under ``clkbuf_5_10__f_clk_regs``
+(the update front's entry registers), 4.4 ps inside the limit at SS: the
+stage's 45 ps threshold left that branch, and its two repeaters, as they
+were. The own checks on the same build (``make check-own LEVEL=spurix_cls``)
+pass: SLVT 2.2%, channels 11.964 um, the scan-input proof, and the IR split
+(VDD 1.90%, VSS 1.64% against 3%). The scan shift simulation of the final
+netlist (``make scan-sim LEVEL=spurix_cls``) shifts 10 of 10 chains.
+
+18 Flat timing against the slice views (sign-off runs 46 and 53)
+================================================================
+
+Flat timing on sign-off runs 46 and 53 (``make flat-timing``) reads func at
+SS setup -47.3 ps and hold -47.2 ps, at FF hold -55.9 ps, and in shift hold
+-32.4 ps at SS and -41.0 ps at FF. Section 15 put the setup miss down to the
+top's registers being clocked late against the slices'; the same path timed
+with the slice views, in a session of the SS views alone on run 50's
+extraction, shows that this is not the whole cause, since the views see the
+same late launch and still pass:
+
+.. code-block:: text
+
+   path u_update_front/up_data[3] -> g_slice[5].u_slice up_data[3] (-> up_data_q[3])
+                                    views (SS)        flat (SS)
+   launch clock at the register     1007.6 ps         1007.6 ps
+   data at the slice pin            1595.6 ps         1595.6 ps
+   slice clock pin                  1489.4 ps         1489.4 ps
+   pin to register D                in the check      183.6 ps
+   slice pin to register clock      in the check      281.2 ps
+   check at the pin                 +141.0 ps         +76.3 ps (from the two lines above, less 21.3 ps of setup)
+   slack                            +13.5 ps          -47.3 ps
+
+The slice's views (``flow/cls_slice/timing_model.tcl``) are written with
+the ports undriven, and their setup and hold checks are single values, not
+tables of the pin's slew: they hold for a sharp edge at the pin. A session
+of the slice alone puts 122 ps between up_data[3] and the register's D pin
+there, where the flat session reads 183.6 ps: the top drives that pin over
+87 ps of wire, its slew at the pin is 267 ps at SS, and the slice's first
+cell (``hold10893``) then takes 78 ps instead of 26 ps. On run 50's routed
+top, 445 of the 1494 slice input pins see more than 100 ps of slew at SS
+and 181 more than 150 ps; the top's slew limit (320 ps) allows it.
+
+The hold misses are input paths (``key_data[25]`` to
+``g_port[0].u_key_port/entry_key[25]`` at FF, ``key_valid[0]`` to
+``key_taken`` at SS). The constraints count the input budgets from the
+register nearest the mean clock arrival; in the flat session that is a
+slice register (``g_slice[1].u_slice/u_pair_a/default_4[1]``, 509 ps at FF),
+162 ps ahead of the capturing top register, because the top's tree clocks
+its own registers about 180 ps after the slices' at SS (section 15), while
+sign-off of the top counts from one of the top's own registers.
+
+Neither is repaired in this build. The cures, each of which changes inputs
+of the top's tree and routing stages and so the whole routed top: a slew
+limit on the slice input pins in the top's repair, with the slice's SS view
+written for that slew; and the top's delay chain balanced on routed wires.

@@ -19,32 +19,33 @@ behaviour in `doc/interface.rst`, the review findings in
 
 ## Status
 
-The design is **not signed off** as a whole: the slice of A0 is, the top
-is not. Both levels of A0 have been routed to GDS by `make`, the top last on
-the flow of commit `69042ad` (run 50). The A0 slice (run 44: run 34's routed slice through a
-hold stage at FF alone that leaves the endpoints short of setup at SS
-without margin) ends its full `signoff` run (run 46,
-`runs/cls_slice-a0-signoff.txt`) in **SIGNOFF PASS**: setup +7.7 ps at SS,
-hold +3.2 ps at FF, and every check passes. The top (run 48: run 42's routed top through its routed repair with those
-slice views, a setup repair timed at SS alone, and a stage that moves the
-cells under the router's last 3 markers off the power via stacks) ends its
-full `signoff` run (run 50, `runs/spurix_cls-a0-signoff.txt`) in SIGNOFF
-OPEN on one open miss: the clock port skew, 67.5 ps at SS against 47.05 ps
-(93 of 1463 port registers) and 52.5 ps at TT, on key-port registers in the
-leg that hang under two wire repeaters of the clock-net repair. Its setup
-(+3.5 ps at SS), hold (+8.0 ps at FF), slew, IR drop, crossings, routing,
-lvs and drc pass. Flat timing across the hierarchy fails (setup -51.2 ps,
-hold -56.5 ps): on the routed top its registers are clocked about 180 ps
-after the slices' registers at SS, which the tree stage's estimate had
-balanced (`runs/top_route.rst`, section 15). Every miss has a row in
-`signoff/pending` with its figure and cause. The B0 slice is globally routed
-without overflow; its detailed route was stopped at 25 markers. The B0 top
-is placed. The RTL is frozen at commit `5b0ca3a` (see below).
+Both levels of A0 are **signed off** by the `signoff` command (SIGNOFF
+PASS); the design as a whole is not yet, because flat timing across the
+hierarchy fails and B0 is not finished. Both levels of A0 have been routed
+to GDS by `make`, the top last on the flow of commit `5347fc8` (runs 51 and
+52). The A0 slice (run 44: run 34's routed slice through a hold stage at FF
+alone that leaves the endpoints short of setup at SS without margin) ends
+its full `signoff` run (run 46, `runs/cls_slice-a0-signoff.txt`) in
+**SIGNOFF PASS**: setup +7.7 ps at SS, hold +3.2 ps at FF. The A0 top (run
+52: run 50's routed top, whose key-port registers' clock branch lost the two
+repeaters of the clock-net repair and its tree buffer moved to its leaves,
+then a setup stage at SS alone and a hold stage at FF alone) ends its full
+`signoff` run (run 53, `runs/spurix_cls-a0-signoff.txt`) in **SIGNOFF
+PASS**: setup +5.4 ps at SS, hold +6.7 ps at FF, port skew 42.6 ps at SS
+against 47.05 ps, and every other check passes. Flat timing across the
+hierarchy fails (setup -47.3 ps, hold -55.9 ps): the slice views' checks
+are single values for a sharp edge at the pin, while the top drives many
+slice pins with slow slews (267 ps at the worst path's pin), and the
+top's tree clocks its own registers about 180 ps after the slices', which
+moves the input budgets that the flat session counts from a slice register
+(`runs/top_route.rst`, section 18). It has a row in `signoff/pending`. The
+B0 slice is routed with 0 markers and in its routed repair; the B0 top is
+placed. The RTL is frozen at commit `5b0ca3a` (see below).
 
 Sign-off figures come from the slice's run 46 with the flow of commit
-`122ba57` and the top's run 50 with that of `69042ad` (both recorded in
+`122ba57` and the top's run 53 with that of `5347fc8` (both recorded in
 `runs/signoff.csv`; each level's own checks and scan simulation on the same
-build), flat timing from sign-off runs 46 and 50, placement and routing figures from the runs
+build), flat timing from sign-off runs 46 and 53, placement and routing figures from the runs
 named in `runs/runs.rst`, and bench figures from the bench of commit
 `5d98ab2`.
 
@@ -52,48 +53,48 @@ named in `runs/runs.rst`, and bench figures from the bench of commit
 |---|---|---|---|
 | Setup at SS, slice A0 | WNS >= 0 at 941 ps | +7.7 ps | signoff, run 46 |
 | Hold, slice A0 | >= 0 | +3.2 ps at FF | signoff, run 46 |
-| Setup at SS, top A0 | WNS >= 0 | +3.5 ps | signoff, run 50 |
-| Hold, top A0 | >= 0 | +8.0 ps at FF | signoff, run 50 |
+| Setup at SS, top A0 | WNS >= 0 | +5.4 ps | signoff, run 53 |
+| Hold, top A0 | >= 0 | +6.7 ps at FF | signoff, run 53 |
 | Setup at SS, top B0 / slice B0 | WNS >= 0 | +37.2 ps placed, ideal clocks / +0.2 ps at global route | runs 7, 26 |
 | Lookups per cycle, four ports to four slices | >= 3.99 | 4.000 | bench `workload` |
 | Key-to-result latency | <= 22 cycles | 19 | bench `workload` |
 | Slice utilization A0 | 46% | 41.4% routed (cells over core less macros) | `make check-own`, run 44 |
-| SLVT share, slice A0 / top A0 | <= 25% | 20.1% / 2.2% routed | `make check-own`, runs 44, 48 |
-| Channels between slices | <= 12 um | 11.964 um | `make check-own`, run 48 |
-| Static IR drop, slice / top | 1.0% / 2.0% | passes / passes | signoff ir, runs 46, 50 |
-| IR drop, slice and top together | 3.0% | VDD 1.90%, VSS 1.65% (slice 0.56%, top 1.34%) | `make check-own LEVEL=spurix_cls`, runs 46, 50 |
-| Clock slew at TT, slice / top | <= 60 ps | passes / passes | signoff clocks, runs 46, 50 |
-| Clock port skew at SS, slice / top | <= 47.05 ps | passes / 67.5 ps (93 of 1463) | signoff clocks, runs 46, 50 |
-| Slew, slice / top | <= 320 ps | passes / passes | signoff electrical, runs 46, 50 |
+| SLVT share, slice A0 / top A0 | <= 25% | 20.1% / 2.2% routed | `make check-own`, runs 44, 52 |
+| Channels between slices | <= 12 um | 11.964 um | `make check-own`, run 52 |
+| Static IR drop, slice / top | 1.0% / 2.0% | passes / passes | signoff ir, runs 46, 53 |
+| IR drop, slice and top together | 3.0% | VDD 1.90%, VSS 1.64% (slice 0.56%, top 1.34%) | `make check-own LEVEL=spurix_cls`, runs 46, 53 |
+| Clock slew at TT, slice / top | <= 60 ps | passes / 38.6 ps | signoff clocks, runs 46, 53 |
+| Clock port skew at SS, slice / top | <= 47.05 ps | passes / 42.6 ps (0 of 1463 over) | signoff clocks, runs 46, 53 |
+| Slew, slice / top | <= 320 ps | passes / passes | signoff electrical, runs 46, 53 |
 | DRC and LVS, slice | clean | drc 0 (stock markers aside), lvs pass | signoff, run 46 |
-| DRC and LVS, top | clean | drc 0 (stock markers aside), lvs pass | signoff, run 50 |
-| Router markers, slice / top | 0 | 0 / 0 | runs 46, 50 |
-| Flat timing, func at SS | WNS >= 0 | setup -51.2 ps, hold -50.7 ps (at FF -56.5 ps) | `make flat-timing`, runs 46, 50 |
+| DRC and LVS, top | clean | drc 0 (stock markers aside), lvs pass | signoff, run 53 |
+| Router markers, slice / top | 0 | 0 / 0 | runs 46, 53 |
+| Flat timing, func at SS | WNS >= 0 | setup -47.3 ps, hold -47.2 ps (at FF -55.9 ps) | `make flat-timing`, runs 46, 53 |
 | Cells, slice / top | estimate 25,000 / 14,000 | 25,812 / 18,051 at synthesis | runs 28, 31 |
 | Bench coverage, lines / branches | >= 90% | 100% / 100% | signoff coverage |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 at both levels | signoff mutants |
-| Scan chains, final netlists of slice and top | every chain shifts | 10 of 10 at each level | `make scan-sim`, runs 44, 48 |
+| Scan chains, final netlists of slice and top | every chain shifts | 10 of 10 at each level | `make scan-sim`, runs 44, 52 |
 
 Closed: the specification, reference model and testbench (design, bench,
 coverage and mutants pass at both levels), placement of both levels in both
-revisions, clock trees, routing, fill and GDS of both levels in A0; the A0
-slice's full sign-off (SIGNOFF PASS, run 46); at the top (run 50) every
-`signoff` check but the clocks check's port skew: setup, hold, slew, IR
-drop, crossings, routing, drc, lvs, grid, power, gatesim, equiv, rtl and
-the timing checks; the handover proof, the four-state reset check, the
-scan shift simulation of both levels' final netlists (10 of 10 chains, runs
-44 and 48), the own utilization, SLVT and channel checks, and the
-scan-input proof behind the top's functional false paths.
+revisions, clock trees, routing, fill and GDS of both levels in A0; the full
+sign-off of both levels of A0 (SIGNOFF PASS, slice run 46 and top run 53);
+the handover proof, the four-state reset check, the scan shift simulation
+of both levels' final netlists (10 of 10 chains, runs 44 and 52), the own
+utilization, SLVT, channel and IR-split checks, and the scan-input proof
+behind the top's functional false paths.
 
-Open: the items in `signoff/pending`, all at the top. The port skew comes
-from the key ports' registers in the leg, whose clock arrivals spread over
-100 ps under two wire repeaters of the clock-net repair. Flat timing fails
-because the top's registers are clocked about 180 ps after the slices' on
-the routed top, where the tree stage's estimate had balanced them within
-1 ps; the delay chain's elements read 90 to 100 ps each at SS on their
-routed wires. The chain is to be balanced on the routed top, which also moves the
-input budgets that the flat session counts from a slice register. The B0 slice's detailed
-route and the B0 top are still to come. The port registers' skew is
+Open: the item in `signoff/pending`, flat timing. The slice views' setup
+and hold checks hold for a sharp edge at the pin, and the top drives 445 of
+the 1494 slice input pins with over 100 ps of slew at SS; and the top's
+registers are clocked about 180 ps after the slices' on the routed top,
+where the tree stage's estimate had balanced them within 1 ps (the delay
+chain's elements read 90 to 100 ps each at SS on their routed wires). The
+cures, a slew limit on the slice pins in the top's repair with the views
+written for it and the chain balanced on routed wires, change the inputs of
+the top's tree and routing stages, and were not made in this build. The
+B0 slice's repair, hold, final and sign-off stages and the B0 top's tree,
+routing and sign-off are still to come. The port registers' skew is
 measured by the `signoff` command's clocks check, so no own script repeats
 it.
 
