@@ -881,8 +881,10 @@ flat-timing:
 	exit $$failed
 
 # The check must fail with no SPEF beside the netlists, with the top's SPEF
-# given for the slice, and with SPEFs that hold the clock port's net alone.
-# The netlists are written from the placed databases, in place of sign-off's.
+# given for the slice, with SPEFs that hold the clock port's net alone, and
+# with no effective SDC of a sign-off run beside the netlists. The netlists
+# are written from the placed databases, in place of sign-off's, and the
+# cases that reach the parasitics read the source SDC.
 FLAT_CASES    = $(FLAT_BUILD)/cases
 FLAT_NETLISTS = SLICE_NETLIST=$(FLAT_CASES)/netlists/cls_slice.v \
                 TOP_NETLIST=$(FLAT_CASES)/netlists/spurix_cls.v
@@ -893,14 +895,18 @@ test-flat-timing:
 	    $(OPENROAD) $(FLAT_CASES)/slice_netlist.log tests/cases/flat_netlist.tcl
 	env THREADS=1 INPUT=$(TOP_BUILD)/dplace.odb OUTPUT=$(FLAT_CASES)/netlists/spurix_cls.v \
 	    $(OPENROAD) $(FLAT_CASES)/top_netlist.log tests/cases/flat_netlist.tcl
-	! env MODE=func CORNER=ss $(FLAT_NETLISTS) \
+	! env MODE=func CORNER=ss $(FLAT_NETLISTS) SDC=constraints/spurix_cls_func.sdc \
 	    $(FLAT_STA) checks/flat_timing.tcl > $(FLAT_CASES)/no_spef.log 2>&1
 	grep "^FAIL flat timing func ss: no file .*/parasitics/SS.spef" $(FLAT_CASES)/no_spef.log
-	! env MODE=func CORNER=ss $(FLAT_NETLISTS) \
+	! env MODE=func CORNER=ss $(FLAT_NETLISTS) SDC=constraints/spurix_cls_func.sdc \
 	    TOP_SPEF=tests/cases/flat_clock_only_top.spef SLICE_SPEF=tests/cases/flat_clock_only_top.spef \
 	    $(FLAT_STA) checks/flat_timing.tcl > $(FLAT_CASES)/wrong_design.log 2>&1
 	grep "^FAIL flat timing func ss: .* is of design 'spurix_cls', not cls_slice" $(FLAT_CASES)/wrong_design.log
-	! env MODE=func CORNER=ss $(FLAT_NETLISTS) \
+	! env MODE=func CORNER=ss $(FLAT_NETLISTS) SDC=constraints/spurix_cls_func.sdc \
 	    TOP_SPEF=tests/cases/flat_clock_only_top.spef SLICE_SPEF=tests/cases/flat_clock_only_slice.spef \
 	    $(FLAT_STA) checks/flat_timing.tcl > $(FLAT_CASES)/clock_only.log 2>&1
 	grep "^FAIL flat timing func ss: loaded drivers lack parasitics" $(FLAT_CASES)/clock_only.log
+	! env MODE=func CORNER=ss $(FLAT_NETLISTS) \
+	    TOP_SPEF=tests/cases/flat_clock_only_top.spef SLICE_SPEF=tests/cases/flat_clock_only_slice.spef \
+	    $(FLAT_STA) checks/flat_timing.tcl > $(FLAT_CASES)/no_sdc.log 2>&1
+	grep "^FAIL flat timing func ss: no file .*/timing/func/SS/effective.sdc" $(FLAT_CASES)/no_sdc.log

@@ -2,7 +2,7 @@
 # flat_timing.tcl                          Top timed flat through the six slices
 # ==============================================================================
 # Usage: CORNER=ss|ff MODE=func|shift [SLICE_NETLIST=...] [TOP_NETLIST=...]
-#        [SLICE_SPEF=...] [TOP_SPEF=...] sta -no_init -exit checks/flat_timing.tcl
+#        [SLICE_SPEF=...] [TOP_SPEF=...] [SDC=...] sta -no_init -exit checks/flat_timing.tcl
 
 proc fail {message} {
     puts "FAIL flat timing $::mode $::corner: $message"
@@ -40,7 +40,15 @@ set top_netlist   [setting TOP_NETLIST   build/signoff/spurix_cls-a0/layout/fina
 set spef_name     [string toupper $corner].spef
 set slice_spef    [setting SLICE_SPEF [file join [file dirname [file dirname $slice_netlist]] parasitics $spef_name]]
 set top_spef      [setting TOP_SPEF   [file join [file dirname [file dirname $top_netlist]] parasitics $spef_name]]
-set sdc           constraints/spurix_cls_$mode.sdc
+# The constraints are the ones that the top's sign-off run resolved for this
+# mode and corner (its effective SDC), whose port budgets count from the
+# register that sign-off chose, one of the top's own. Read from the source
+# SDC, the flat session would choose the register nearest the mean of every
+# flat register, a slice register, and move every port budget by the gap
+# between the two levels' trees (162 ps at FF on sign-off run 53). SDC names
+# another file, such as the source SDC for a test case.
+set top_run       [file dirname [file dirname $top_netlist]]
+set sdc           [setting SDC [file join $top_run timing $mode [string toupper $corner] effective.sdc]]
 
 foreach file [list $slice_netlist $top_netlist $slice_spef $top_spef $sdc] {
     if {![file isfile $file]} {
@@ -175,11 +183,17 @@ puts "annotation: every loaded driver, [llength $unannotated] unloaded drivers w
 # ------------------------------------------------------------------------------
 # Constraints
 # ------------------------------------------------------------------------------
-# The SDC is read as sign-off reads it, with no flow variables. Its mean clock
-# arrival counts every register of the flat design, where sign-off's top run
-# counts only the top's own, so the port budgets can move by the difference.
+# A source SDC is read as sign-off reads it, with no flow variables; an
+# effective SDC names its reference registers itself, and sign-off writes it
+# in its own command units (ns, fF, kohm), where the kit's are ps.
 set ::clock_tree_built 1
-read_sdc $sdc
+if {[file tail $sdc] eq "effective.sdc"} {
+    set_cmd_units -time ns -capacitance fF -resistance kohm
+    read_sdc $sdc
+    set_cmd_units -time ps
+} else {
+    read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------------------------

@@ -692,9 +692,9 @@ netlist (``make scan-sim LEVEL=spurix_cls``) shifts 10 of 10 chains.
 18 Flat timing against the slice views (sign-off runs 46 and 53)
 ================================================================
 
-Flat timing on sign-off runs 46 and 53 (``make flat-timing``) reads func at
-SS setup -47.3 ps and hold -47.2 ps, at FF hold -55.9 ps, and in shift hold
--32.4 ps at SS and -41.0 ps at FF. Section 15 put the setup miss down to the
+Flat timing on sign-off runs 46 and 53 (``make flat-timing``, with the check
+of commit ``8042a35``) reads func at SS setup -47.3 ps and hold -47.2 ps, at
+FF hold -55.9 ps, and in shift hold -32.4 ps at SS and -41.0 ps at FF. Section 15 put the setup miss down to the
 top's registers being clocked late against the slices'; the same path timed
 with the slice views, in a session of the SS views alone on run 50's
 extraction, shows that this is not the whole cause, since the views see the
@@ -731,7 +731,27 @@ slice register (``g_slice[1].u_slice/u_pair_a/default_4[1]``, 509 ps at FF),
 its own registers about 180 ps after the slices' at SS (section 15), while
 sign-off of the top counts from one of the top's own registers.
 
-Neither is repaired in this build. The cures, each of which changes inputs
-of the top's tree and routing stages and so the whole routed top: a slew
-limit on the slice input pins in the top's repair, with the slice's SS view
-written for that slew; and the top's delay chain balanced on routed wires.
+The second cause lies in the check, not in the design: the top's port
+budgets are defined at the top's own port registers, as sign-off counts
+them. The check (``checks/flat_timing.tcl``) now reads the constraints that
+the top's sign-off run resolved for each mode and corner, its effective SDC,
+in that run's command units (ns, fF, kohm), so that the budgets count from
+the same register as sign-off's (``g_port[1].u_key_port/entry_table[15]``);
+``make test-flat-timing`` has a case without that file, which fails. On the
+same netlists and SPEFs (sign-off runs 46 and 53) it reads:
+
+.. code-block:: text
+
+   FAIL flat timing func ss: setup -47.3 ps, hold 23.7 ps
+   PASS flat timing func ff: setup 162.2 ps, hold 2.9 ps
+   PASS flat timing shift ss: setup 233.4 ps, hold 23.7 ps
+   PASS flat timing shift ff: setup 565.1 ps, hold 2.9 ps
+
+So the one flat miss left is the setup into slice 5 at SS, from the views'
+blindness to the pins' slew. It is not repaired in this build. The cure
+changes inputs of the top's tree and routing stages and so the whole routed
+top: a slew limit on the slice input pins in the top's repair, with the
+slice's SS view written for that slew. The top's registers still run about
+180 ps behind the slices' at SS; the paths between the levels carry that
+within their slack (slice to top at SS +121 ps at least on run 50), and
+balancing the delay chain on routed wires would share it out.

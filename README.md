@@ -33,12 +33,11 @@ then a setup stage at SS alone and a hold stage at FF alone) ends its full
 `signoff` run (run 53, `runs/spurix_cls-a0-signoff.txt`) in **SIGNOFF
 PASS**: setup +5.4 ps at SS, hold +6.7 ps at FF, port skew 42.6 ps at SS
 against 47.05 ps, and every other check passes. Flat timing across the
-hierarchy fails (setup -47.3 ps, hold -55.9 ps): the slice views' checks
-are single values for a sharp edge at the pin, while the top drives many
-slice pins with slow slews (267 ps at the worst path's pin), and the
-top's tree clocks its own registers about 180 ps after the slices', which
-moves the input budgets that the flat session counts from a slice register
-(`runs/top_route.rst`, section 18). It has a row in `signoff/pending`. The
+hierarchy fails on setup at SS alone (-47.3 ps; hold +2.9 ps at FF, and
+shift passes): the slice views' checks are single values for a sharp edge
+at the pin, while the top drives many slice pins with slow slews (267 ps
+at the worst path's pin) (`runs/top_route.rst`, section 18). It has a row
+in `signoff/pending`. The
 B0 slice is routed with 0 markers and in its routed repair; the B0 top is
 placed. The RTL is frozen at commit `5b0ca3a` (see below).
 
@@ -69,7 +68,7 @@ named in `runs/runs.rst`, and bench figures from the bench of commit
 | DRC and LVS, slice | clean | drc 0 (stock markers aside), lvs pass | signoff, run 46 |
 | DRC and LVS, top | clean | drc 0 (stock markers aside), lvs pass | signoff, run 53 |
 | Router markers, slice / top | 0 | 0 / 0 | runs 46, 53 |
-| Flat timing, func at SS | WNS >= 0 | setup -47.3 ps, hold -47.2 ps (at FF -55.9 ps) | `make flat-timing`, runs 46, 53 |
+| Flat timing, func at SS / func at FF and shift | WNS >= 0 | setup -47.3 ps, hold +23.7 ps / pass (hold +2.9 ps at FF) | `make flat-timing`, runs 46, 53 |
 | Cells, slice / top | estimate 25,000 / 14,000 | 25,812 / 18,051 at synthesis | runs 28, 31 |
 | Bench coverage, lines / branches | >= 90% | 100% / 100% | signoff coverage |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 at both levels | signoff mutants |
@@ -84,15 +83,16 @@ of both levels' final netlists (10 of 10 chains, runs 44 and 52), the own
 utilization, SLVT, channel and IR-split checks, and the scan-input proof
 behind the top's functional false paths.
 
-Open: the item in `signoff/pending`, flat timing. The slice views' setup
-and hold checks hold for a sharp edge at the pin, and the top drives 445 of
-the 1494 slice input pins with over 100 ps of slew at SS; and the top's
-registers are clocked about 180 ps after the slices' on the routed top,
-where the tree stage's estimate had balanced them within 1 ps (the delay
-chain's elements read 90 to 100 ps each at SS on their routed wires). The
-cures, a slew limit on the slice pins in the top's repair with the views
-written for it and the chain balanced on routed wires, change the inputs of
-the top's tree and routing stages, and were not made in this build. The
+Open: the item in `signoff/pending`, flat timing's setup at SS. The slice
+views' setup and hold checks hold for a sharp edge at the pin, and the top
+drives 445 of the 1494 slice input pins with over 100 ps of slew at SS. The
+cure, a slew limit on the slice pins in the top's repair with the SS view
+written for it, changes the inputs of the top's tree and routing stages,
+and was not made in this build. The top's registers are also clocked about
+180 ps after the slices' on the routed top, where the tree stage's
+estimate had balanced them within 1 ps (the delay chain's elements read 90
+to 100 ps each at SS on their routed wires); the paths between the levels
+carry it within their slack. The
 B0 slice's repair, hold, final and sign-off stages and the B0 top's tree,
 routing and sign-off are still to come. The port registers' skew is
 measured by the `signoff` command's clocks check, so no own script repeats
