@@ -131,6 +131,8 @@ No.  Level       Rev  Stage reached     WNS (ps)  TNS (ps)  Hold      Overflow  
 52   spurix_cls  a0   setup and hold    +5.4      0.0       +6.7      0         0      n/a         top_route.rst
                       stages
 53   spurix_cls  a0   sign-off          +5.4      n/a       +6.7      0         0      3,462 um2   top_route.rst
+54   cls_slice   b0   hold stage        +5.9      0.0       +6.3      0         0      n/a         slice_rework.rst
+55   cls_slice   b0   sign-off          +5.3      n/a       +6.8      0         0      4,300 um2   slice_rework.rst
 ===  ==========  ===  ================  ========  ========  ========  ========  =====  ==========  ==========================
 
 Runs 1 to 4 were made at commit ``119cfa2`` of the flow, run 5 on the flow
@@ -211,3 +213,9 @@ the setup stage at SS and the hold stage at FF. Their slack is the reading
 of sessions with one corner's views alone on each stage's own extraction
 (setup at SS, hold at FF). Run 53 is the full sign-off of run 52's final
 top, which ends in SIGNOFF PASS.
+
+Runs 54 and 55 are the B0 slice, made with the slice stages of commit
+``cfd61c7`` (those of ``122ba57``) from its floorplan to its views and GDS.
+Run 54's setup is the setup guard's SS session on the repaired slice's
+extraction, its hold the hold stage's FF session on the same; run 55 is the
+full sign-off of its final slice, which ends in SIGNOFF PASS.

@@ -335,3 +335,36 @@ checks pass, none fails. The scan shift simulation of the final netlist
 (``make scan-sim LEVEL=cls_slice``) shifts 10 of 10 chains, and the own
 checks (``make check-own LEVEL=cls_slice``) read utilization 41.4%, SLVT
 20.1% and pass the scan-input proof.
+
+B0 routed, repaired and signed off (runs 54 and 55)
+===================================================
+
+The B0 slice was built from the frozen netlist by ``make slice-abstract
+REV=b0`` and ``make slice-gds REV=b0`` (run 54), with the slice stages of
+commit ``cfd61c7``, which are those of ``122ba57``: the B0 floorplan with
+its capped strips (section 5) through placement, tree and global route (no
+overflow; setup 0.0 ps, hold -10.8 ps there, left to the later repairs),
+then the detailed route, whose passes left 10977, 1884, 1336, 50, 23, 16,
+11, 11, 7, 7, 7, 7, 6, 6, 20, 8, 4 and 0 markers (58 minutes on eight
+threads, peak 13.8 GB).
+
+The routed repair read setup +3.3 ps and hold -2.6 ps before repair; it
+inserted 3 buffers on 2 slew violations, resized 8 cells for 8 setup
+endpoints (7 to a faster threshold) and inserted 270 hold buffers on 321
+endpoints. Its first router attempt stopped with DRT-1231 on
+``u_src_port/g_separator[3].value[0]$_DFF_P_/D``, as A0's had on a sibling
+register; the second (``flow/eco.sh``) routed 564 touched nets, its passes
+leaving 1168, 741, 738, 19, 2, 1, 1 and 0 markers. The setup guard's SS
+session read +5.9 ps and listed 195 endpoints; the hold stage's FF session
+read +6.3 ps before repair and found nothing to repair in either pass, and
+its router, with no net touched, still took four passes (357, 357, 357, 0
+markers, 36 minutes).
+
+Sign-off (run 55, ``signoff run signoff/cls_slice.toml -D rev=b0 -j 13
+--record``, 8 minutes; excerpt in ``cls_slice-b0-signoff.txt``) ends in
+``SIGNOFF PASS cls_slice-b0``: 27 checks pass, with setup +5.3 ps at SS and
+hold +6.8 ps at FF. The scan shift simulation of the final netlist (``make
+scan-sim LEVEL=cls_slice REV=b0``) shifts 10 of 10 chains, and the own
+checks (``make check-own LEVEL=cls_slice REV=b0``) read utilization 45.4%
+(B0 limit 53%), SLVT 20.9% and pass the scan-input proof. The B0 top has
+not been built on these views.

@@ -13,6 +13,8 @@ ASAP7 at a 941 ps core clock (1.0627 GHz) at SS, in two revisions, A0 and B0.
 
 ![Routed top, A0, with its six slices](runs/spurix_cls-a0-routed.png)
 
+![Routed slice, B0](runs/cls_slice-b0-routed.png)
+
 The specification is in `doc/plan.rst`, the ports, registers and cycle
 behaviour in `doc/interface.rst`, the review findings in
 `doc/design_review.rst` and the integration notes in `doc/integration.rst`.
@@ -21,7 +23,8 @@ behaviour in `doc/interface.rst`, the review findings in
 
 Both levels of A0 are **signed off** by the `signoff` command (SIGNOFF
 PASS); the design as a whole is not yet, because flat timing across the
-hierarchy fails and B0 is not finished. Both levels of A0 have been routed
+hierarchy fails and the B0 top is not built; the B0 slice is signed off
+too. Both levels of A0 have been routed
 to GDS by `make`, the top last on the flow of commit `5347fc8` (runs 51 and
 52). The A0 slice (run 44: run 34's routed slice through a hold stage at FF
 alone that leaves the endpoints short of setup at SS without margin) ends
@@ -38,11 +41,15 @@ shift passes): the slice views' checks are single values for a sharp edge
 at the pin, while the top drives many slice pins with slow slews (267 ps
 at the worst path's pin) (`runs/top_route.rst`, section 18). It has a row
 in `signoff/pending`. The
-B0 slice is routed with 0 markers and in its routed repair; the B0 top is
-placed. The RTL is frozen at commit `5b0ca3a` (see below).
+B0 slice (run 54, from its own floorplan through the same stages) ends its
+full `signoff` run (run 55, `runs/cls_slice-b0-signoff.txt`) in **SIGNOFF
+PASS**: setup +5.3 ps at SS, hold +6.8 ps at FF. The B0 top was placed on
+an earlier flow (run 7) and has not been built on these views. The RTL is
+frozen at commit `5b0ca3a` (see below).
 
 Sign-off figures come from the slice's run 46 with the flow of commit
-`122ba57` and the top's run 53 with that of `5347fc8` (both recorded in
+`122ba57`, the top's run 53 with that of `5347fc8` and the B0 slice's run
+55 with the slice stages of `cfd61c7` (all recorded in
 `runs/signoff.csv`; each level's own checks and scan simulation on the same
 build), flat timing from sign-off runs 46 and 53, placement and routing figures from the runs
 named in `runs/runs.rst`, and bench figures from the bench of commit
@@ -54,11 +61,13 @@ named in `runs/runs.rst`, and bench figures from the bench of commit
 | Hold, slice A0 | >= 0 | +3.2 ps at FF | signoff, run 46 |
 | Setup at SS, top A0 | WNS >= 0 | +5.4 ps | signoff, run 53 |
 | Hold, top A0 | >= 0 | +6.7 ps at FF | signoff, run 53 |
-| Setup at SS, top B0 / slice B0 | WNS >= 0 | +37.2 ps placed, ideal clocks / +0.2 ps at global route | runs 7, 26 |
+| Setup at SS, slice B0 | WNS >= 0 at 941 ps | +5.3 ps | signoff, run 55 |
+| Hold, slice B0 | >= 0 | +6.8 ps at FF | signoff, run 55 |
+| Setup at SS, top B0 | WNS >= 0 | +37.2 ps placed, ideal clocks (not built since) | run 7 |
 | Lookups per cycle, four ports to four slices | >= 3.99 | 4.000 | bench `workload` |
 | Key-to-result latency | <= 22 cycles | 19 | bench `workload` |
-| Slice utilization A0 | 46% | 41.4% routed (cells over core less macros) | `make check-own`, run 44 |
-| SLVT share, slice A0 / top A0 | <= 25% | 20.1% / 2.2% routed | `make check-own`, runs 44, 52 |
+| Slice utilization A0 / B0 | 46% / 53% | 41.4% / 45.4% routed (cells over core less macros) | `make check-own`, runs 44, 54 |
+| SLVT share, slice A0 / top A0 / slice B0 | <= 25% | 20.1% / 2.2% / 20.9% routed | `make check-own`, runs 44, 52, 54 |
 | Channels between slices | <= 12 um | 11.964 um | `make check-own`, run 52 |
 | Static IR drop, slice / top | 1.0% / 2.0% | passes / passes | signoff ir, runs 46, 53 |
 | IR drop, slice and top together | 3.0% | VDD 1.90%, VSS 1.64% (slice 0.56%, top 1.34%) | `make check-own LEVEL=spurix_cls`, runs 46, 53 |
@@ -72,14 +81,17 @@ named in `runs/runs.rst`, and bench figures from the bench of commit
 | Cells, slice / top | estimate 25,000 / 14,000 | 25,812 / 18,051 at synthesis | runs 28, 31 |
 | Bench coverage, lines / branches | >= 90% | 100% / 100% | signoff coverage |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 at both levels | signoff mutants |
-| Scan chains, final netlists of slice and top | every chain shifts | 10 of 10 at each level | `make scan-sim`, runs 44, 52 |
+| Scan chains, final netlists of slice and top (A0), slice (B0) | every chain shifts | 10 of 10 at each | `make scan-sim`, runs 44, 52, 54 |
 
 Closed: the specification, reference model and testbench (design, bench,
 coverage and mutants pass at both levels), placement of both levels in both
 revisions, clock trees, routing, fill and GDS of both levels in A0; the full
 sign-off of both levels of A0 (SIGNOFF PASS, slice run 46 and top run 53);
+the B0 slice's tree, routing, repair, GDS, views and full sign-off (SIGNOFF
+PASS, run 55);
 the handover proof, the four-state reset check, the scan shift simulation
-of both levels' final netlists (10 of 10 chains, runs 44 and 52), the own
+of both levels' final netlists (10 of 10 chains, runs 44 and 52, and the B0
+slice's, run 54), the own
 utilization, SLVT, channel and IR-split checks, and the scan-input proof
 behind the top's functional false paths.
 
@@ -93,8 +105,8 @@ and was not made in this build. The top's registers are also clocked about
 estimate had balanced them within 1 ps (the delay chain's elements read 90
 to 100 ps each at SS on their routed wires); the paths between the levels
 carry it within their slack. The
-B0 slice's repair, hold, final and sign-off stages and the B0 top's tree,
-routing and sign-off are still to come. The port registers' skew is
+B0 top's placement on the B0 slice's views, tree, routing and sign-off are
+still to come. The port registers' skew is
 measured by the `signoff` command's clocks check, so no own script repeats
 it.
 
