@@ -209,21 +209,31 @@ area then follows from the cell area:
     core area = macro area + cell area / utilization
 
 The plan estimated 4,200 um2 of cells and a 108 x 200 um slice. The first
-synthesis at 128 endpoints gives 3,510 um2, which grows to about 4,900 um2
-with the scan flops, repair, the SRAM hold buffers and the clock tree. With
-12,545 um2 of macros, A0 then needs 23,200 um2 of core. The height stays at
-200 um, so that the slice remains about twice as tall as wide and the B0
-strip stays one twentieth of it, and the width follows, as given below.
+synthesis at 128 endpoints gives 3,510 um2. The routed A0 slice of that
+netlist has 4,399 um2 (sign-off run 46), after the scan swap, the repairs,
+the SRAM-input hold buffers and the clock tree. With 12,545 um2 of macros,
+A0 then needs 22,108 um2 of core. The height stays at 200 um, so that the
+slice remains about twice as tall as wide and the B0 strip stays one
+twentieth of it. The core starts one row (0.27 um) above the die edge, and
+the width is rounded to the 0.54 um site pitch:
 
-==========  ============  ==================  ============
-Revision    Outline (um)  Core area (um2)     Utilization
-==========  ============  ==================  ============
-A0          116.1 x 200   23,220              46%
-B0          116.1 x 190   22,059              51.8%
-==========  ============  ==================  ============
+    width = (12,545 + 4,399 / 0.46) / 200 = 110.54 um, rounded to 110.7 um
 
-The B0 figure is the A0 cell area over the smaller core, slightly under the
-53% target. The die area joins the limits at RTL freeze.
+The outlines of both revisions are given below. The B0 figure is the A0
+cell area over the smaller core.
+
+==========  ============  ====================  =================  ============
+Revision    Outline (um)  Die area (um2)        Core less macros   Utilization
+==========  ============  ====================  =================  ============
+A0          110.7 x 200   22,140                9,565 um2          46.0%
+B0          110.7 x 190   21,033                8,458 um2          52.0%
+==========  ============  ====================  =================  ============
+
+B0 stays under its 53% target with the strip at one twentieth of the
+height: 53% of 8,458 um2 is 4,483 um2, about 80 um2 more cells than A0's
+layout holds. A narrower B0 would move its east pins, and a taller strip
+would break the one-twentieth rule, so the shortfall is listed as open.
+The die area of A0 is held to at most 22,150 um2 by the locked limits.
 
 7.2 Slice bands
 ---------------
@@ -249,10 +259,9 @@ B0 strip      190 to 200      standard cells only, removed in B0
 ============  ==============  ==============================================
 
 Two bucket macros stacked are 93.6 um tall, within the 95 um band, and two
-bucket widths of 33.25 um leave a centre channel of 49.6 um in the 116.1 um
+bucket widths of 33.25 um leave a centre channel of 44.2 um in the 110.7 um
 width. The mapper band is one descriptor height (84 um). Its macros are
-75.24 um wide together, which leaves the three channels about 13.6 um
-each. Channels A and F have macro pins on both sides, and channel B
+75.24 um wide together, which leaves the three channels 11.82 um each. Channels A and F have macro pins on both sides, and channel B
 faces only the pins of descriptor B.
 
 The routability model in *Optimization of Placement Solutions for
@@ -272,21 +281,22 @@ check holds each band to this limit.
 7.3 Top outline
 ---------------
 
-The die is the bounding box of the L, 768.6 x 346 um. Its regions are
+The die is the bounding box of the L, 736.1 x 346 um. Its regions are
 listed below.
 
 ===========  ===================  ==========  ======================================
 Region       x (um)               y (um)      Contents
 ===========  ===================  ==========  ======================================
 Leg          0 to 50              0 to 110    top logic, reset synchronizers
-Notch        50 to 768.6          0 to 110    blocked on every layer
-Spine strip  0 to 768.6           110 to 146  repeaters of the key, result and
+Notch        50 to 736.1          0 to 110    blocked on every layer
+Spine strip  0 to 736.1           110 to 146  repeaters of the key, result and
                                               update buses, clock trunks
-Slice s      6 + 128.1s to        146 to 346  ``cls_slice`` instance s (R0),
-             122.1 + 128.1s                   s = 0 to 5
+Slice s      6 + 122.688s to      146 to 346  ``cls_slice`` instance s (R0),
+             116.7 + 122.688s                 s = 0 to 5
 ===========  ===================  ==========  ======================================
 
-The width is six slices of 116.1 um, five channels of 12 um and 6 um at each
+The width is six slices of 110.7 um, five channels of just under 12 um (the
+slice pitch is rounded down to the M5 pitch, 122.688 um) and 6 um at each
 end. The flow reads the slice width from the slice's abstract, so the die
 follows the slice outline. The height is the leg, the 36 um spine strip and the 200 um slice. In B0
 the top's north edge moves down by the slice's strip.

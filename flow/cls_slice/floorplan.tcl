@@ -19,10 +19,11 @@ if {$rev ni {a0 b0}} {
 # Outline
 # ------------------------------------------------------------------------------
 # Band heights come from the macro stacks. The width holds the macros plus the
-# planned cell area at 46% in A0; B0 keeps the width and loses the north strip.
-# The cell area is the first synthesis (3,510 um2) with the scan swap, repair,
-# the SRAM-input hold buffers and the clock tree added.
-set cell_area   4900.0
+# cell area at 46% in A0; B0 keeps the width and loses the north strip. The
+# cell area is that of the routed slice of the frozen netlist (sign-off run 46:
+# 4,399 um2, the synthesis's 3,510 um2 with the scan swap, repair, the
+# SRAM-input hold buffers and the clock tree added).
+set cell_area   4399.0
 set utilization 0.46
 set a0_height   200.0
 set b0_line     190.0

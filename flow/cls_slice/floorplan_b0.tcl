@@ -28,4 +28,24 @@ puts [format "pockets: x 0 to %.2f and %.2f to %.2f um, y 0 to %.2f um, 20%% den
           $bucket_width $east_x $width $field_bottom]
 puts [format "band gap: y %.3f to %.3f um, 20%% density" $field_top $mapper_bottom]
 
+# B0's mapper channels hold about half their area in cells, against 40% in
+# A0. Its first global route at the 110.7 um width overflowed by one track in
+# two gcells beside region leaf B's pins (x 27.4 um, y 107 and 117 um), where
+# cells filled 39% of the 2 um at the pin edge and A0's filled 22%. In B0 the
+# mapper macros' pin-edge keep-out is 2 um deep.
+set extra_depth 1.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] eq "fakeram7_64x256"} continue
+    set box [$inst getBBox]
+    set y0 [expr {[$box yMin] / 1e3}]
+    set y1 [expr {[$box yMax] / 1e3}]
+    if {[$inst getOrient] eq "MY"} {
+        set x0 [expr {[$box xMax] / 1e3 + 1.0}]
+    } else {
+        set x0 [expr {[$box xMin] / 1e3 - 1.0 - $extra_depth}]
+    }
+    create_blockage -region [list $x0 $y0 [expr {$x0 + $extra_depth}] $y1] -max_density 25
+}
+
 write_db $::env(OUTPUT)
