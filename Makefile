@@ -824,7 +824,8 @@ check-own:
 	exit $$failed
 
 # Each check must fail on its bad input, and for the reason given: the slice
-# with every flop doubled, the slice with its logic in SLVT, the slice with a
+# with every flop doubled, the slice with half its cells removed, the slice
+# with its logic in SLVT, the slice with a
 # scan input on a D pin, the bar with
 # slice 3 moved east, a top over its share of the drop and a top run with no
 # drop figure. The Tcl cases change the database in memory only.
@@ -835,6 +836,9 @@ test-check-own:
 	! env ODB=$(SLICE_BUILD)/dplace.odb REV=$(REV) BAD_INPUT=tests/cases/own_doubled_flops.tcl \
 	    $(CHECK_RUN) checks/utilization.tcl > $(CHECK_CASES)/utilization.log 2>&1
 	grep "^FAIL utilization" $(CHECK_CASES)/utilization.log
+	! env ODB=$(SLICE_BUILD)/dplace.odb REV=$(REV) BAD_INPUT=tests/cases/own_removed_cells.tcl \
+	    $(CHECK_RUN) checks/utilization.tcl > $(CHECK_CASES)/utilization_under.log 2>&1
+	grep "^FAIL utilization" $(CHECK_CASES)/utilization_under.log
 	! env ODB=$(SLICE_BUILD)/dplace.odb BAD_INPUT=tests/cases/own_slvt_swap.tcl \
 	    $(CHECK_RUN) checks/slvt_share.tcl > $(CHECK_CASES)/slvt_share.log 2>&1
 	grep "^FAIL SLVT share" $(CHECK_CASES)/slvt_share.log

@@ -9,7 +9,8 @@ if {[info exists ::env(BAD_INPUT)]} {
 }
 
 set block [ord::get_db_block]
-set limit [dict get {a0 46.0 b0 53.0} $::env(REV)]
+set target    [dict get {a0 46.0 b0 53.0} $::env(REV)]
+set tolerance 0.5
 if {[$block getName] ne "cls_slice"} {
     error "[$block getName] is not a cls_slice database"
 }
@@ -50,8 +51,11 @@ if {$free <= 0} {
 # ------------------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------------------
+# The target is two-sided: a slice under it has an outline larger than its
+# cells need.
 set util [expr {100.0 * $cell_area / $free}]
+set met  [expr {abs($util - $target) <= $tolerance}]
 puts [format "utilization_pct %.1f" $util]
-puts [format "%s utilization %.1f%% (limit %.0f%%), %d cells of %.0f um2 in %.0f um2 core less %.0f um2 macros" \
-    [expr {$util <= $limit ? "PASS" : "FAIL"}] $util $limit $cell_count $cell_area [area $core] $macro_area]
-exit [expr {$util > $limit}]
+puts [format "%s utilization %.1f%% (target %.1f%% +/- %.1f), %d cells of %.0f um2 in %.0f um2 core less %.0f um2 macros" \
+    [expr {$met ? "PASS" : "FAIL"}] $util $target $tolerance $cell_count $cell_area [area $core] $macro_area]
+exit [expr {!$met}]
