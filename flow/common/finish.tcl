@@ -26,6 +26,14 @@ write_db $::env(OUTPUT)
 write_def $stem.def
 write_verilog -remove_cells {FILLER* TAPCELL*} $stem.v
 
-estimate_parasitics -placement
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+# ------------------------------------------------------------------------------
+# Slack on extracted wires
+# ------------------------------------------------------------------------------
+# No routing follows in this session, so the wires are extracted here.
+source flow/common/parasitics.tcl
+extract_routed $stem.spef {ss ff}
+foreach corner {ss ff} {
+    puts "final slack at [string toupper $corner], extracted:"
+    report_worst_slack -max -corner $corner -digits 1
+    report_worst_slack -min -corner $corner -digits 1
+}

@@ -39,8 +39,14 @@ proc report_hold {when} {
 }
 report_hold before
 
-# The guard file's names are literal: brackets are escaped for the pattern.
+# The guard file's names are literal. A pin is found by its path, which
+# also holds for a pin of an instance whose name has brackets (a slice copy's
+# bus pin), where an escaped pattern finds nothing.
 proc guard_object {name} {
+    set pin [sta::find_pin $name]
+    if {$pin ne "NULL"} {
+        return $pin
+    }
     set pattern [string map {[ \\[ ] \\] * \\* ? \\?} $name]
     set object [get_pins -quiet $pattern]
     if {![llength $object]} {
