@@ -1,4 +1,4 @@
-include = "signoff/cls_slice.limits.toml"
+include = ["signoff/cls_slice.limits.toml", "signoff/cls_slice-$rev.revision.toml"]
 name = "cls_slice-$rev"
 design = "designs/cls_slice.json"
 
