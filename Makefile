@@ -687,6 +687,7 @@ signoff:
 	done; \
 	$(MAKE) --no-print-directory xprop || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory clock-balance || status=1; \
 	exit $$status
 
 # ==============================================================================
@@ -699,7 +700,7 @@ SIGNOFF_CORES ?= 4
 CI_CHECKS     ?= lock,design,bench,coverage,mutants
 
 # Bench and mutants at both levels, beside the slice flow and the early runs.
-ci: formal test-formal xprop test-xprop
+ci: formal test-formal xprop test-xprop test-clock-balance
 	$(MAKE) --no-print-directory -j2 ci-signoff ci-top-early
 
 # Handover proof: a core reset never moves a delta that the ring side may
@@ -910,3 +911,60 @@ test-flat-timing:
 	    TOP_SPEF=tests/cases/flat_clock_only_top.spef SLICE_SPEF=tests/cases/flat_clock_only_slice.spef \
 	    $(FLAT_STA) checks/flat_timing.tcl > $(FLAT_CASES)/no_sdc.log 2>&1
 	grep "^FAIL flat timing func ss: no file .*/timing/func/SS/effective.sdc" $(FLAT_CASES)/no_sdc.log
+
+# ==============================================================================
+# Clock balance
+# ==============================================================================
+
+.PHONY: clock-balance test-clock-balance
+
+# The top's port registers must clock within 30 ps of each slice copy's, at
+# SS and at FF. Both levels are read flat from their sign-off runs' netlists
+# and parasitics, one sta session for each corner as sign-off runs them, so
+# the slice's own tree is timed on its extracted wires. A session that ends
+# without its verdict, for any reason, fails the target.
+BALANCE_SLICE_RUN ?= build/signoff/cls_slice-$(REV)
+BALANCE_TOP_RUN   ?= build/signoff/spurix_cls-$(REV)
+BALANCE_LIMIT_PS  ?= 30
+BALANCE_BUILD      = build/clock_balance/$(REV)
+BALANCE_STA        = timeout 3600 sta -no_init -exit
+
+clock-balance:
+	@mkdir -p $(BALANCE_BUILD)
+	@failed=0; \
+	for corner in ss ff; do \
+	    log=$(BALANCE_BUILD)/$$corner.log; \
+	    env CORNER=$$corner LIMIT_PS=$(BALANCE_LIMIT_PS) \
+	        SLICE_NETLIST=$(BALANCE_SLICE_RUN)/layout/final.v TOP_NETLIST=$(BALANCE_TOP_RUN)/layout/final.v \
+	        $(BALANCE_STA) checks/clock_balance.tcl > $$log 2>&1 || failed=1; \
+	    grep -q "^PASS clock balance" $$log || failed=1; \
+	    sed -n '/^Clock arrivals/,/^$$/p' $$log; \
+	    grep -E "^(PASS|FAIL)" $$log || tail -5 $$log; \
+	done; \
+	exit $$failed
+
+# A small top with six one-buffer slices must pass, and must fail with a
+# slice clock wire that makes the slices' registers 104 ps late at SS, with
+# the clock port's wire alone for the slice, with the top's SPEF given for
+# the slice, and with no SPEF beside the netlists.
+BALANCE_CASES = $(BALANCE_BUILD)/cases
+BALANCE_SMALL = CORNER=ss SDC=tests/cases/clock_balance.sdc \
+                SLICE_NETLIST=tests/cases/clock_balance_slice.v \
+                TOP_NETLIST=tests/cases/clock_balance_top.v
+
+test-clock-balance:
+	@mkdir -p $(BALANCE_CASES)
+	env $(BALANCE_SMALL) TOP_SPEF=tests/cases/clock_balance_top.spef SLICE_SPEF=tests/cases/clock_balance_slice.spef \
+	    $(BALANCE_STA) checks/clock_balance.tcl > $(BALANCE_CASES)/balanced.log 2>&1
+	grep "^PASS clock balance ss: worst g_slice\[[0-5]\].u_slice " $(BALANCE_CASES)/balanced.log
+	! env $(BALANCE_SMALL) TOP_SPEF=tests/cases/clock_balance_top.spef SLICE_SPEF=tests/cases/clock_balance_slice_late.spef \
+	    $(BALANCE_STA) checks/clock_balance.tcl > $(BALANCE_CASES)/late.log 2>&1
+	grep "^FAIL clock balance ss: g_slice\[0\].u_slice +[0-9.]* ps, .* limit 30 ps$$" $(BALANCE_CASES)/late.log
+	! env $(BALANCE_SMALL) TOP_SPEF=tests/cases/clock_balance_top.spef SLICE_SPEF=tests/cases/flat_clock_only_slice.spef \
+	    $(BALANCE_STA) checks/clock_balance.tcl > $(BALANCE_CASES)/clock_only.log 2>&1
+	grep "^FAIL clock balance ss: loaded drivers lack parasitics" $(BALANCE_CASES)/clock_only.log
+	! env $(BALANCE_SMALL) TOP_SPEF=tests/cases/clock_balance_top.spef SLICE_SPEF=tests/cases/clock_balance_top.spef \
+	    $(BALANCE_STA) checks/clock_balance.tcl > $(BALANCE_CASES)/wrong_design.log 2>&1
+	grep "^FAIL clock balance ss: .* is of design 'spurix_cls', not cls_slice" $(BALANCE_CASES)/wrong_design.log
+	! env $(BALANCE_SMALL) $(BALANCE_STA) checks/clock_balance.tcl > $(BALANCE_CASES)/no_spef.log 2>&1
+	grep "^FAIL clock balance ss: no file tests/parasitics/SS.spef" $(BALANCE_CASES)/no_spef.log

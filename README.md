@@ -78,6 +78,7 @@ named in `runs/runs.rst`, and bench figures from the bench of commit
 | DRC and LVS, top | clean | drc 0 (stock markers aside), lvs pass | signoff, run 53 |
 | Router markers, slice / top | 0 | 0 / 0 | runs 46, 53 |
 | Flat timing, func at SS / func at FF and shift | WNS >= 0 | setup -47.3 ps, hold +23.7 ps / pass (hold +2.9 ps at FF) | `make flat-timing`, runs 46, 53 |
+| Clock balance, top to each slice copy, SS / FF | within 30 ps | -144.5 to +26.5 ps / -113.9 to +12.7 ps, fails | `make clock-balance`, runs 46, 53 |
 | Cells, slice / top | estimate 25,000 / 14,000 | 25,812 / 18,051 at synthesis | runs 28, 31 |
 | Bench coverage, lines / branches | >= 90% | 100% / 100% | signoff coverage |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 at both levels | signoff mutants |
@@ -100,11 +101,13 @@ views' setup and hold checks hold for a sharp edge at the pin, and the top
 drives 445 of the 1494 slice input pins with over 100 ps of slew at SS. The
 cure, a slew limit on the slice pins in the top's repair with the SS view
 written for it, changes the inputs of the top's tree and routing stages,
-and was not made in this build. The top's registers are also clocked about
-180 ps after the slices' on the routed top, where the tree stage's
-estimate had balanced them within 1 ps (the delay chain's elements read 90
-to 100 ps each at SS on their routed wires); the paths between the levels
-carry it within their slack. The
+and was not made in this build. The top's registers are also out of balance
+with the slices' on the routed top, where the tree stage's estimate had
+balanced them within 1 ps (the delay chain's elements read 90 to 100 ps
+each at SS on their routed wires). Timed flat, the slice copies' port
+registers clock between 144.5 ps before and 26.5 ps after the top's at SS,
+because the clock reaches the six slice pins between 510.9 and 669.5 ps;
+the paths between the levels carry it within their slack. The
 B0 top's placement on the B0 slice's views, tree, routing and sign-off are
 still to come. The port registers' skew is
 measured by the `signoff` command's clocks check, so no own script repeats
@@ -137,13 +140,14 @@ The test command is `make ci` (run by `.ci/run`). It runs `signoff` on both
 levels for lock, design, bench, coverage and mutants, the slice flow through
 global placement and scan stitching with its constraint and floorplan checks,
 the early sign-off run of each level, the handover proof (`make formal`) and
-the four-state reset check (`make xprop`), each with its bad input. The scan
+the four-state reset check (`make xprop`), each with its bad input, and the
+clock balance check on its small cases (`make test-clock-balance`). The scan
 shift simulation (`make scan-sim`) and the own checks are not run in CI.
 
 `make signoff` rebuilds both levels from the sources to GDS and runs
 `signoff` on each, slice first, then the scan shift simulation, the own
-checks, the four-state check and flat timing. It takes hours and runs outside
-CI.
+checks, the four-state check, flat timing and the clock balance. It takes
+hours and runs outside CI.
 
 Stages run by level and revision, each saving a database under
 `build/LEVEL-REV/`:
@@ -176,3 +180,4 @@ reaches every scan enable without inversion.
     make check-own LEVEL=spurix_cls REV=a0   # top SLVT share, channels, IR drop split, scan inputs
     make test-check-own                      # each own check on its bad input
     make flat-timing REV=a0                  # top and slices timed flat from both sign-off runs (test-flat-timing on bad inputs)
+    make clock-balance REV=a0                # top's and each slice copy's port registers, flat at SS and FF (test-clock-balance on bad inputs)
