@@ -14,14 +14,22 @@
 # the port registers whose clock arrives more than SKEW_LATE_PS after their
 # clock's mean, and walks up from each one's leaf buffer. Where the path from
 # the tree buffer above to the leaf buffers passes through repeaters of the
-# clock-net repair (cells named wire* or max_length*), the repeaters are
-# taken out, the leaf buffers and any other load below them connect to the
-# tree buffer, and the tree buffer moves to the centre of its new loads,
-# taking the stronger SKEW_FIX_MASTER for the longer net that it now drives.
-# Only the cells and nets so changed are placed and routed again
-# (eco_reroute.tcl); every other wire stays as it was. A late register whose
-# branch has no such repeater is listed and left alone, and the stage fails
-# if it found late registers and changed nothing.
+# clock-net repair, the repeaters are taken out, the leaf buffers and any
+# other load below them connect to the tree buffer, and the tree buffer moves
+# to the centre of its new loads, taking the stronger SKEW_FIX_MASTER for the
+# longer net that it now drives. Only the cells and nets so changed are
+# placed and routed again (eco_reroute.tcl); every other wire stays as it
+# was. A late register whose branch has no such repeater is listed and left
+# alone, and the stage fails if it found late registers and changed nothing.
+#
+# The repeaters are found by the netlist alone. A buffer is a cell that its
+# Liberty view calls one (one input, output equal to it), and a leaf buffer
+# is a buffer that drives a register's clock pin. Most leaf buffers of a
+# clock have the same count of buffers above them, the tree's own depth. A
+# leaf buffer with more has that many repeaters directly above it, and the
+# buffer above those is the tree buffer. A tree buffer that would still drive
+# anything but leaf buffers and registers after the change is left alone,
+# because moving it would move the branches beside the late one.
 
 source $::env(LOAD)
 source flow/common/parasitics.tcl
@@ -46,8 +54,28 @@ proc driver_of {net} {
     return NULL
 }
 
-proc is_repeater {inst} {
-    regexp {^(wire|max_length)[0-9]+$} [$inst getName]
+proc is_buffer {inst} {
+    global buffer_masters
+    set name [[$inst getMaster] getName]
+    if {![dict exists $buffer_masters $name]} {
+        set cells [get_lib_cells -quiet */$name]
+        dict set buffer_masters $name [expr {[llength $cells] > 0 && [[lindex $cells 0] is_buffer]}]
+    }
+    dict get $buffer_masters $name
+}
+set buffer_masters {}
+
+# The buffers above a cell, nearest first, and the net that feeds the top one.
+proc buffers_above {inst} {
+    set above {}
+    set net [[$inst findITerm A] getNet]
+    set driver [driver_of $net]
+    while {$driver ne "NULL" && [is_buffer $driver] && [llength $above] < 64} {
+        lappend above $driver
+        set net [[$driver findITerm A] getNet]
+        set driver [driver_of $net]
+    }
+    list $above $net
 }
 
 # The clock whose port a clock pin hangs from: the net at the top of its
@@ -123,25 +151,60 @@ proc report_arrivals {arrivals late_ps} {
 set late [report_arrivals $arrivals $late_ps]
 
 # ------------------------------------------------------------------------------
+# Leaf buffers and tree depth
+# ------------------------------------------------------------------------------
+# Every register of the top counts here, port register or not. The depth of
+# a tree is kept for the net at its top, a clock port or a gate's output.
+set leaves {}
+foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set driver [driver_of $net]
+    if {$driver ne "NULL" && [is_buffer $driver]} {
+        dict set leaves $driver 1
+    }
+}
+
+set depths {}
+foreach leaf [dict keys $leaves] {
+    lassign [buffers_above $leaf] above source
+    dict lappend depths $source [llength $above]
+}
+set tree_depth {}
+dict for {source list} $depths {
+    set counts {}
+    foreach depth $list {
+        dict incr counts $depth
+    }
+    set common [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+    dict set tree_depth $source $common
+    puts "skew_fix: [$source getName]: [llength $list] leaf buffers, $common buffers above\
+          [dict get $counts $common] of them, depths [lsort -integer [dict keys $counts]]"
+}
+
+# ------------------------------------------------------------------------------
 # Branches
 # ------------------------------------------------------------------------------
 # For each late register: the repeaters between its leaf buffer and the
-# first tree buffer above, and that tree buffer.
+# tree buffer above, and that tree buffer.
 set roots {}
 set unmatched {}
 foreach iterm $late {
     set leaf [driver_of [$iterm getNet]]
-    set above [driver_of [[$leaf findITerm A] getNet]]
-    set repeaters 0
-    while {$above ne "NULL" && [is_repeater $above]} {
-        incr repeaters
-        set above [driver_of [[$above findITerm A] getNet]]
+    if {$leaf eq "NULL" || ![dict exists $leaves $leaf]} {
+        lappend unmatched [[$iterm getInst] getName]
+        continue
     }
-    if {$repeaters == 0 || $above eq "NULL"} {
+    lassign [buffers_above $leaf] above source
+    set extra [expr {[llength $above] - [dict get $tree_depth $source]}]
+    if {$extra <= 0 || $extra >= [llength $above]} {
         lappend unmatched [$leaf getName]
         continue
     }
-    dict set roots [$above getName] $above
+    set root [lindex $above $extra]
+    dict set roots [$root getName] $root
 }
 foreach name [lsort -unique $unmatched] {
     puts "skew_fix: leaf $name has no repeater above it; left as it is"
@@ -154,11 +217,14 @@ source flow/common/eco_reroute.tcl
 set before [eco_snapshot]
 global_route -start_incremental
 
+set changed 0
 dict for {name root} $roots {
     set root_net [[$root findITerm Y] getNet]
     # Below the root: repeaters, walked through, and the loads under them.
+    # Every buffer there that is not a leaf buffer is a repeater.
     set repeaters {}
     set loads {}
+    set foreign {}
     set queue [list $root_net]
     while {[llength $queue]} {
         set net [lindex $queue 0]
@@ -166,14 +232,25 @@ dict for {name root} $roots {
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {[is_repeater $inst]} {
+            if {[is_buffer $inst] && ![dict exists $leaves $inst]} {
                 lappend repeaters $inst
                 lappend queue [[$inst findITerm Y] getNet]
-            } elseif {$net ne $root_net} {
+                continue
+            }
+            if {![dict exists $leaves $inst] && ![[$inst getMaster] isSequential]} {
+                lappend foreign [$inst getName]
+            }
+            if {$net ne $root_net} {
                 lappend loads $iterm
             }
         }
     }
+    if {[llength $foreign]} {
+        puts "skew_fix: $name also drives [lsort -unique $foreign]; left as it is"
+        continue
+    }
+    incr changed
+    puts "skew_fix: $name: repeaters [lsort [lmap inst $repeaters { $inst getName }]]"
     # The loads go on the root's net; the repeaters and their nets go.
     foreach iterm $loads {
         $iterm disconnect
@@ -201,6 +278,9 @@ dict for {name root} $roots {
     puts [format "skew_fix: %s: %d repeaters taken out, %d loads now, moved from (%.3f, %.3f) to (%.3f, %.3f) um as %s" \
         $name [llength $repeaters] $count [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] \
         [expr {double($x) / $count / $dbu}] [expr {double($y) / $count / $dbu}] [$master getName]]
+}
+if {[llength $late] && $changed == 0} {
+    error "skew_fix: [llength $late] late port registers, and every branch above them left as it is"
 }
 global_connect
 
