@@ -561,7 +561,7 @@ top-drc-fix: top-setup
 	    $(TOP_FINAL_LOAD) -- \
 	    $(TOP_ROUTED) INPUT=$(TOP_BUILD)/setup.odb OUTPUT=$(TOP_BUILD)/drc_fix.odb $(TOP_SLICE_ENV) \
 	        LOAD=flow/spurix_cls/load.tcl DRC_REPORT=$(TOP_BUILD)/reports/setup_drc.rpt \
-	        DRC_FIX_REACH=0.6 DRC_FIX_SHIFT=1.5 THREADS=$(TOP_ROUTE_THREADS) ROUTE_END_ITER=8 \
+	        DRC_FIX_REACH=0.6 THREADS=$(TOP_ROUTE_THREADS) ROUTE_END_ITER=8 \
 	    $(OPENROAD) $(TOP_LOGS)/drc_fix.log flow/common/drc_fix.tcl
 
 # The port registers' clock branches that the clock-net repair lengthened

@@ -8,11 +8,15 @@
 # from fresh global routes, the three nets came back with the same three
 # markers: the pins sit under the via stacks, where a strap meets the rails.
 # So each cell with a pin of a marker's net within DRC_FIX_REACH um of the
-# marker moves DRC_FIX_SHIFT um along its row, away from the marker, and is
-# legalized with every other cell locked; then the nets of the marker and of
-# the moved cells lose their wires and are routed again, and every other
-# wire stays as it was. A report that names no net fails the stage, since
-# the stage would have nothing to do; so does a name that the design lacks.
+# marker moves along its row, away from the marker, just far enough that the
+# pin clears the marker's box widened by the minimum spacing of the marker's
+# layer, rounded up to whole sites. The cells that a moved cell lands on make
+# room for it, with every other cell locked; then the nets of the marker and
+# of the moved cells lose their wires and are routed again, and every other
+# wire stays as it was. A report
+# that names no net fails the stage, since the stage would have nothing to
+# do; so do a line that it cannot read, a name that the design lacks, and a
+# moved pin that legalization puts back within the widened box.
 
 source $::env(LOAD)
 
@@ -20,33 +24,61 @@ set block [ord::get_db_block]
 set report_dir [file dirname $::env(OUTPUT)]/reports
 set stage [file rootname [file tail $::env(OUTPUT)]]
 
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set tech  [ord::get_db_tech]
+set dbu   [$tech getDbUnitsPerMicron]
 set reach [expr {round($::env(DRC_FIX_REACH) * $dbu)}]
-set shift [expr {round($::env(DRC_FIX_SHIFT) * $dbu)}]
 
-# Each marker: the signal nets in its sources, and its centre.
+# ------------------------------------------------------------------------------
+# Markers
+# ------------------------------------------------------------------------------
+# Each marker: the signal nets in its sources, its box and its layer.
 set markers {}
+set names   {}
 set input [open $::env(DRC_REPORT)]
 foreach line [split [read $input] \n] {
-    if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+    if {[string trim $line] eq "" || [regexp {^violation type: } $line]} {
         set names {}
+    } elseif {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
         foreach source [split [string trim $sources]] {
             if {[regexp {^net:(.+)$} $source -> name]} {
                 lappend names $name
             }
         }
-    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
-        lappend markers [list $names [expr {round(($x0 + $x1) / 2.0 * $dbu)}] \
-                                     [expr {round(($y0 + $y1) / 2.0 * $dbu)}]]
+    } elseif {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} \
+                   $line -> x0 y0 x1 y1 layer_name]} {
+        set layer [$tech findLayer $layer_name]
+        if {$layer eq "NULL"} {
+            error "drc_fix: a marker of $::env(DRC_REPORT) is on layer $layer_name, which the technology lacks"
+        }
+        set box [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }]
+        lappend markers [list $names $box $layer]
+    } else {
+        error "drc_fix: unparsed line in $::env(DRC_REPORT): $line"
     }
 }
 close $input
 
+# ------------------------------------------------------------------------------
+# Moves
+# ------------------------------------------------------------------------------
+# The pin must leave the marker's box widened by the layer's spacing. Only x
+# is free along a row, and the move is a whole count of the cell's sites.
+proc clearance {pin_box box spacing toward_low} {
+    lassign $box x0 y0 x1 y1
+    if {$toward_low} {
+        return [expr {min(0, $x0 - $spacing - [$pin_box xMax])}]
+    }
+    return [expr {max(0, $x1 + $spacing - [$pin_box xMin])}]
+}
+
 global_route -start_incremental
-set nets {}
+set nets  {}
 set moved {}
+set kept  {}
 foreach marker $markers {
-    lassign $marker names x y
+    lassign $marker names box layer
+    lassign $box x0 y0 x1 y1
+    set spacing [$layer getSpacing]
     foreach name $names {
         set net [$block findNet $name]
         if {$net eq "NULL"} {
@@ -55,19 +87,31 @@ foreach marker $markers {
         if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
         lappend nets $net
         foreach iterm [$net getITerms] {
-            set box [$iterm getBBox]
-            if {[$box xMin] - $reach > $x || [$box xMax] + $reach < $x ||
-                [$box yMin] - $reach > $y || [$box yMax] + $reach < $y} continue
+            set pin_box [$iterm getBBox]
+            if {[$pin_box xMin] - $reach > $x1 || [$pin_box xMax] + $reach < $x0 ||
+                [$pin_box yMin] - $reach > $y1 || [$pin_box yMax] + $reach < $y0} continue
             set inst [$iterm getInst]
             if {[$inst getPlacementStatus] ni {PLACED}} continue
             if {$inst in $moved} continue
+
+            set toward_low [expr {[$pin_box xMin] + [$pin_box xMax] < $x0 + $x1}]
+            set needed [clearance $pin_box $box $spacing $toward_low]
+            if {$needed == 0} {
+                puts [format "drc_fix: %s stays, its pin of %s already clears %s by its spacing" \
+                          [$inst getName] $name [$layer getName]]
+                continue
+            }
+            set site [[$inst getMaster] getSite]
+            set width [expr {$site eq "NULL" ? 1 : [$site getWidth]}]
+            set step [expr {($needed < 0 ? -1 : 1) * ((abs($needed) + $width - 1) / $width) * $width}]
+
             lassign [$inst getLocation] ix iy
-            set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-            set step [expr {$centre < $x ? -$shift : $shift}]
             $inst setLocation [expr {$ix + $step}] $iy
-            puts [format "drc_fix: %s moved %.3f um, from a pin of %s" \
-                      [$inst getName] [expr {$step / double($dbu)}] $name]
+            puts [format "drc_fix: %s moved %.3f um, its pin of %s %.3f um clear of the %s marker and spacing" \
+                      [$inst getName] [expr {$step / double($dbu)}] $name \
+                      [expr {abs($step - $needed) / double($dbu)}] [$layer getName]]
             lappend moved $inst
+            lappend kept [list $iterm $box $spacing $toward_low]
         }
     }
 }
@@ -75,15 +119,51 @@ if {![llength $nets]} {
     error "drc_fix: $::env(DRC_REPORT) names no signal net"
 }
 
-# Only the moved cells are legalized: every other cell is locked meanwhile.
+# ------------------------------------------------------------------------------
+# Legalization
+# ------------------------------------------------------------------------------
+# Legalized itself, a moved cell goes back to the site that it left, the
+# nearest free one. So the moved cells keep their new sites and the cells
+# that they now overlap make room; every other cell is locked meanwhile.
+proc overlaps {a b} {
+    expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] &&
+          [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}
+}
+
+set neighbours {}
+foreach inst [$block getInsts] {
+    if {$inst in $moved} continue
+    set box [$inst getBBox]
+    foreach other $moved {
+        if {![overlaps $box [$other getBBox]]} continue
+        if {[$inst getPlacementStatus] ne "PLACED"} {
+            error "drc_fix: [$other getName] would overlap [$inst getName],\
+                   which is [string tolower [$inst getPlacementStatus]]"
+        }
+        dict set neighbours $inst [$inst getLocation]
+    }
+}
+
 set locked {}
 foreach inst [$block getInsts] {
-    if {$inst in $moved || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict exists $neighbours $inst] || [$inst getPlacementStatus] ne "PLACED"} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
+
+foreach item $kept {
+    lassign $item iterm box spacing toward_low
+    if {[clearance [$iterm getBBox] $box $spacing $toward_low] != 0} {
+        error "drc_fix: legalization put [[$iterm getInst] getName] back within the marker's spacing"
+    }
+}
+dict for {inst location} $neighbours {
+    if {[$inst getLocation] ne $location} {
+        lappend moved $inst
+    }
+}
 foreach inst $moved {
     lassign [$inst getLocation] ix iy
     puts [format "drc_fix: %s at %.3f %.3f um" [$inst getName] \
