@@ -17,7 +17,8 @@ module cls_crossbar (
   output logic [cls_pkg::SLICES-1:0]        lk_valid,
   output logic [cls_pkg::SLICES-1:0][107:0] lk_key,
   output logic [cls_pkg::SLICES-1:0][11:0]  lk_tag,
-  output logic [cls_pkg::SLICES-1:0][1:0]   lk_port
+  output logic [cls_pkg::SLICES-1:0][1:0]   lk_port,
+  input  logic                              test_mode
 );
 
   localparam int PORTS  = cls_pkg::PORTS;
@@ -33,14 +34,26 @@ module cls_crossbar (
 
   // Each entry holds its slice one-hot. With the head's table also one-hot,
   // a request is a single AND-OR of 16 terms.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int t = 0; t < 16; t++) begin
-        table_map[t] <= SLICES'(1) << (t % SLICES);
+  for (genvar t = 0; t < 16; t++) begin : g_map
+    logic              map_clk;
+    logic [SLICES-1:0] slice_onehot;
+
+    cls_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (rst || (map_write && map_slice < 3'(SLICES) && map_table == 4'(t))),
+      .test_mode (test_mode),
+      .gated_clk (map_clk)
+    );
+
+    always_ff @(posedge map_clk) begin
+      if (rst) begin
+        slice_onehot <= SLICES'(1) << (t % SLICES);
+      end else begin
+        slice_onehot <= SLICES'(1) << map_slice;
       end
-    end else if (map_write && map_slice < 3'(SLICES)) begin
-      table_map[map_table] <= SLICES'(1) << map_slice;
     end
+
+    assign table_map[t] = slice_onehot;
   end
 
   // Lane layout matches the crossbar register {lk_key, lk_tag, lk_port}

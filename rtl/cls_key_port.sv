@@ -14,7 +14,8 @@ module cls_key_port (
   output logic         head_valid,
   output logic [119:0] head_key,
   output logic [15:0]  head_table,
-  output logic         key_taken
+  output logic         key_taken,
+  input  logic         test_mode
 );
 
   localparam int                      CREDIT_WIDTH = 6;
@@ -37,17 +38,30 @@ module cls_key_port (
   // Two-entry buffer
   // ---------------------------------------------------------------------------
 
-  // A free entry samples key_data in every cycle, so key_valid drives no data
-  // enable, and a grant only moves read_slot
+  // A free entry samples key_data in every cycle, so the entry's clock gate
+  // opens on registers alone and key_valid stays off it. A grant only moves
+  // read_slot.
   assign incoming_table = 16'd1 << key_data[119:116];
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 2; i++) begin
-      if (fill != 2'd2 && write_slot == 1'(i)) begin
-        entry_key[i]   <= key_data;
-        entry_table[i] <= incoming_table;
-      end
+  for (genvar i = 0; i < 2; i++) begin : g_entry
+    logic         entry_clk;
+    logic [119:0] key;
+    logic [15:0]  table_onehot;
+
+    cls_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (fill != 2'd2 && write_slot == 1'(i)),
+      .test_mode (test_mode),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      key          <= key_data;
+      table_onehot <= incoming_table;
     end
+
+    assign entry_key[i]   = key;
+    assign entry_table[i] = table_onehot;
   end
 
   assign head_valid = fill != 2'd0;

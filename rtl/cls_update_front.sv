@@ -17,7 +17,8 @@ module cls_update_front (
   output logic                       map_write,
   output logic [3:0]                 map_table,
   output logic [2:0]                 map_slice,
-  output logic                       command_done
+  output logic                       command_done,
+  input  logic                       test_mode
 );
 
   localparam int SLICES = cls_pkg::SLICES;
@@ -58,6 +59,7 @@ module cls_update_front (
   logic                     send_header;
 
   logic [SLICES-1:0][4:0]   holdoff;
+  logic                     data_clk;
 
   assign take = upd_valid & upd_ready;
 
@@ -65,15 +67,27 @@ module cls_update_front (
   // Two-entry beat buffer
   // ---------------------------------------------------------------------------
 
-  // A free entry samples the bus in every cycle, so upd_valid drives no data
-  // enable
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 2; i++) begin
-      if (fill != 2'd2 && write_slot == 1'(i)) begin
-        entry_last[i] <= upd_last;
-        entry_data[i] <= upd_data;
-      end
+  // A free entry samples the bus in every cycle, so the entry's clock gate
+  // opens on registers alone and upd_valid stays off it
+  for (genvar i = 0; i < 2; i++) begin : g_entry
+    logic        entry_clk;
+    logic        last;
+    logic [63:0] data;
+
+    cls_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (fill != 2'd2 && write_slot == 1'(i)),
+      .test_mode (test_mode),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      last <= upd_last;
+      data <= upd_data;
     end
+
+    assign entry_last[i] = last;
+    assign entry_data[i] = data;
   end
 
   assign head_valid  = fill != 2'd0;
@@ -165,11 +179,16 @@ module cls_update_front (
   // ---------------------------------------------------------------------------
 
   // up_data takes every head beat, sent or not, to keep the header decode
-  // off its enable. up_valid tells the slices which beats are theirs.
-  always_ff @(posedge clk) begin
-    if (head_valid) begin
-      up_data <= head_data;
-    end
+  // off its clock gate. up_valid tells the slices which beats are theirs.
+  cls_clock_gate u_data_gate (
+    .clk       (clk),
+    .enable    (head_valid),
+    .test_mode (test_mode),
+    .gated_clk (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    up_data <= head_data;
   end
 
   always_ff @(posedge clk) begin

@@ -110,7 +110,8 @@ module spurix_cls (
       .head_valid (head_valid[p]),
       .head_key   (head_key[p]),
       .head_table (head_table[p]),
-      .key_taken  (key_taken[p])
+      .key_taken  (key_taken[p]),
+      .test_mode  (test_mode)
     );
   end
 
@@ -128,7 +129,8 @@ module spurix_cls (
     .lk_valid      (lk_valid),
     .lk_key        (lk_key),
     .lk_tag        (lk_tag),
-    .lk_port       (lk_port)
+    .lk_port       (lk_port),
+    .test_mode     (test_mode)
   );
 
   // ===========================================================================
@@ -149,7 +151,8 @@ module spurix_cls (
     .map_write     (map_write),
     .map_table     (map_table),
     .map_slice     (map_slice),
-    .command_done  (command_done)
+    .command_done  (command_done),
+    .test_mode     (test_mode)
   );
 
   // ===========================================================================
