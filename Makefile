@@ -310,7 +310,7 @@ test-flow-check: slice-dplace
 # Top (spurix_cls)
 # ==============================================================================
 
-.PHONY: top-synth top-floorplan top-scan top-pdn top-gplace top-stitch \
+.PHONY: top-synth top-synth-timing top-floorplan top-scan top-pdn top-gplace top-stitch \
         top-resize top-dplace top-report top-place top-cts top-grt top-route \
         top-route-spef top-eco top-eco-spef top-setup top-drc-fix top-drc-fix-spef top-skew \
         top-skew-spef top-skew-setup top-skew-setup-spef top-hold-guard top-hold-guard-top top-hold top-final top-gds top-picture top-power-sources
@@ -397,6 +397,16 @@ top-synth: top-synth-views
 	        RTL_DIR=$(abspath rtl) DONT_USE_CELLS="$(TOP_DONT_USE)" \
 	        SLICE_LEF=$(abspath $(TOP_SYNTH_SLICE)/cls_slice.lef) \
 	        SLICE_LIB_SS=$(abspath $(TOP_SYNTH_SLICE)/cls_slice_ss.lib)
+
+# The synthesized top at SS with ideal clocks and no wire: each clock gate's
+# enable against its setup, and the grant and rs_valid that a gate on the
+# crossbar or receive registers would take.
+top-synth-timing: top-synth
+	mkdir -p build/spurix_cls/logs build/spurix_cls/reports
+	env NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) SLICE_LIB_SS=$(TOP_SYNTH_SLICE)/cls_slice_ss.lib \
+	    REPORT=build/spurix_cls/reports/synth_timing.rpt \
+	    sta -no_init -exit flow/spurix_cls/synth_timing.tcl > build/spurix_cls/logs/synth_timing.log 2>&1
+	grep -E '^(clock gates|worst slack)' build/spurix_cls/logs/synth_timing.log
 
 # ------------------------------------------------------------------------------
 # Floorplan, scan swap and power grid
