@@ -343,6 +343,76 @@ reset are released on the same edge (interface, section 6.1). The only data
 that crosses between the clocks is the counter handover, a four-phase request
 and acknowledge with the delta held stable (interface, section 5.2).
 
+9.1 Top clock gates
+-------------------
+
+The top's wide registers that hold on an enable take their clock from
+``cls_clock_gate``, the wrapper around ICGx1_ASAP7_75t_R that the slice uses,
+with the test pin on ``test_mode`` as in the slice. Every gate is open in
+shift mode, so the registers behind it shift like any other scan flop
+(section 12.2). Each enable is decoded from registers in a few gates, and the
+valid inputs stay off it because a free buffer entry takes its bus in every
+cycle. The gated groups are listed below.
+
+=====================  ====================  ========  =====  ==============================
+Group                  Module                Flops     Gates  Enable
+=====================  ====================  ========  =====  ==============================
+Key port entries       ``cls_key_port``      4 x 272   8      entry free, at ``write_slot``
+Update beat entries    ``cls_update_front``  2 x 65    2      entry free, at ``write_slot``
+``up_data``            ``cls_update_front``  64        1      update buffer not empty
+Table map entries      ``cls_crossbar``      16 x 6    16     core reset, or a map write to
+                                                              the entry
+=====================  ====================  ========  =====  ==============================
+
+The enables were timed by OpenSTA at SS on the synthesized top, with ideal
+clocks and no wire (run record *Top clock gates*, ``make top-synth-timing``).
+The table below gives the latest enable of each group against the gate's
+required time.
+
+=====================  ============  =============  ==========
+Group                  Arrival (ps)  Required (ps)  Slack (ps)
+=====================  ============  =============  ==========
+Key port entries       154.6         853.5          698.9
+Update beat entries    215.4         851.7          636.3
+``up_data``            122.5         847.3          724.8
+Table map entries      387.3         853.2          465.9
+=====================  ============  =============  ==========
+
+Once the tree is built, a gate is clocked ahead of the registers behind it
+by its own delay and that of its branch, which comes out of this slack.
+
+The top's other registers are not gated. Their enables, or the signal that
+would serve as one, are given below from the same run, and the entries marked
+trial from a synthesis of the same RTL with those gates added.
+
+=====================  =====================  ========  ====================  =============  =============
+Group                  Module                 Flops     Enable                Arrival (ps)   Required (ps)
+=====================  =====================  ========  ====================  =============  =============
+Key port head table    ``cls_key_port``       4 x 16    grant, or empty       545.3 (trial)  860.3 (trial)
+Update head            ``cls_update_front``   11        beat taken, or empty  253.8 (trial)  854.8 (trial)
+Command registers      ``cls_update_front``   11        header taken          291.4 (trial)  852.0 (trial)
+Crossbar registers     ``cls_crossbar``       6 x 122   none (grant)          459.6          about 853
+Receive registers      ``cls_result_return``  6 x 31    none (``rs_valid``)   217.2          about 853
+Result port registers  ``cls_result_return``  4 x 29    none                  n/a            n/a
+=====================  =====================  ========  ====================  =============  =============
+
+The update head is ``head_last`` and ``head_header``, and the command
+registers are ``command_map``, ``forward_to`` and ``command_table``. The
+crossbar registers are ``lk_key``, ``lk_tag`` and ``lk_port``, and the
+receive registers ``received_port`` and ``received_result``.
+
+The head registers of both buffers load in every idle cycle, so a gate on
+them would seldom close, and the key ports' enable is the grant, the end of
+the top's longest path (705.6 ps at the ``head_table`` inputs). The command
+registers are too narrow to repay a gate. The crossbar and result registers
+have no enable. They load in every cycle, and the crossbar bus and
+``res_data`` read zero while idle, which a gate on the grant or on a result
+would not keep. The receive registers would take ``rs_valid`` as their
+enable. The spine budget (section 10.1) lets it reach the leg as late as the
+register's own required time of 896.6 ps, which is 45 ps after the gate's,
+although this run reads 217.2 ps because it has no spine wire. The
+remaining registers are counters, pointers and state of a few bits.
+
 10 Port budgets
 ===============
 

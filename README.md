@@ -123,6 +123,17 @@ failing test, named in its commit. Changes since the freeze:
   wide words, whose bit names no longer matched the RTL's entries. The
   function is unchanged; the bench, coverage and mutant runs, the four-state
   check and the handover proof passed again on the changed RTL.
+- The top's wide enabled registers are clocked through `cls_clock_gate`,
+  with the test pin on `test_mode` as in the slice: the key port and update
+  buffer entries, `up_data` and the table map entries, 1,378 flops behind 27
+  gates. The top had no clock gate before. Reason: the top's synthesis
+  report (`runs/top_clock_gates.rst`) showed these registers clocked in every
+  cycle and held through recirculating multiplexers. The synthesized top
+  falls from 18,057 to 14,646 cells and from 2,248.6 to 1,966.6 um2 of cell
+  area, with the flop count unchanged. The ports behave as before, and the
+  bench, coverage and mutant runs at both levels, the four-state check and
+  the handover proof passed again on the changed RTL. The groups left
+  ungated, with their reasons, are in the specification, section 9.1.
 
 ## Tools
 
