@@ -313,7 +313,7 @@ test-flow-check: slice-dplace
 .PHONY: top-synth top-synth-timing top-floorplan top-scan top-pdn top-gplace top-stitch \
         top-resize top-dplace top-report top-place top-cts top-grt top-route \
         top-route-spef top-eco top-eco-spef top-setup top-drc-fix top-drc-fix-spef top-skew \
-        top-skew-spef top-skew-setup top-skew-setup-spef top-hold-guard top-hold-guard-top top-hold top-final top-gds top-picture top-power-sources
+        top-skew-spef top-skew-setup top-skew-setup-spef top-hold-guard top-hold top-final top-gds top-picture top-power-sources
 
 # Stages run on four threads and the detailed routes and repair on eight. A
 # thread count changes the result, so each is fixed.
@@ -634,25 +634,14 @@ top-hold-guard: top-skew-setup-spef top-final-views
 	        $(TOP_SLICE_ENV) LOAD=flow/spurix_cls/load_corner.tcl CORNER=ss SDC=$(TOP_SDC) GUARD_PS=35 \
 	    $(OPENROAD) $(TOP_LOGS)/hold_guard.log flow/common/setup_guard.tcl
 
-# The hold stage finds a guarded endpoint by an escaped name pattern, which
-# matches no bus pin of a slice instance (g_slice[5].u_slice/up_data[3]), so
-# the slices' pins are left out of its list. Its margin pass reaches them
-# only where hold at FF is under its 4 ps margin; sign-off run 50 read the
-# top's worst hold at +8.0 ps, and the branch that this stage's input
-# shortened feeds no slice pin.
-top-hold-guard-top: top-hold-guard
-	$(STAGE) $(TOP_BUILD)/hold_guard_top.stamp $(TOP_BUILD)/hold_guard_top.txt \
-	    $(TOP_BUILD)/hold_guard.txt -- \
-	    sh -c 'grep -v "^g_slice\[" $(TOP_BUILD)/hold_guard.txt > $(TOP_BUILD)/hold_guard_top.txt; test $$? -le 1'
-
-top-hold: top-hold-guard-top
+top-hold: top-hold-guard
 	$(STAGE) $(TOP_BUILD)/hold.stamp $(TOP_BUILD)/hold.odb \
-	    $(TOP_BUILD)/skew_setup.odb $(TOP_BUILD)/skew_setup.spef $(TOP_BUILD)/hold_guard_top.txt \
+	    $(TOP_BUILD)/skew_setup.odb $(TOP_BUILD)/skew_setup.spef $(TOP_BUILD)/hold_guard.txt \
 	    flow/common/hold_eco.tcl flow/spurix_cls/load_corner.tcl flow/common/eco_reroute.tcl \
 	    flow/common/parasitics.tcl $(KIT_TCL) $(TOP_SDC) $(TOP_SLICE_VIEWS) -- \
 	    env INPUT=$(TOP_BUILD)/skew_setup.odb SPEF=$(TOP_BUILD)/skew_setup.spef OUTPUT=$(TOP_BUILD)/hold.odb \
 	        $(TOP_SLICE_ENV) LOAD=flow/spurix_cls/load_corner.tcl CORNER=ff SDC=$(TOP_SDC) \
-	        HOLD_GUARD=$(TOP_BUILD)/hold_guard_top.txt ECO_HOLD_MARGIN=4 ROUTE_END_ITER=8 \
+	        HOLD_GUARD=$(TOP_BUILD)/hold_guard.txt ECO_HOLD_MARGIN=4 ROUTE_END_ITER=8 \
 	        THREADS=$(TOP_ROUTE_THREADS) \
 	    flow/eco.sh $(TOP_LOGS)/hold.log flow/common/hold_eco.tcl
 

@@ -261,8 +261,9 @@ B0 strip      190 to 200      standard cells only, removed in B0
 Two bucket macros stacked are 93.6 um tall, within the 95 um band, and two
 bucket widths of 33.25 um leave a centre channel of 44.2 um in the 110.7 um
 width. The mapper band is one descriptor height (84 um). Its macros are
-75.24 um wide together, which leaves the three channels 11.82 um each. Channels A and F have macro pins on both sides, and channel B
-faces only the pins of descriptor B.
+75.24 um wide together, which leaves the three channels 11.82 um each.
+Channels A and F have macro pins on both sides, and channel B faces only the
+pins of descriptor B.
 
 The routability model in *Optimization of Placement Solutions for
 Routability* (section Proposed Routability Optimizer, local-routability-aware
@@ -335,16 +336,35 @@ North       none
 9 Clocks and resets
 ===================
 
-``clk`` enters at the leg's west edge and runs as a trunk along the spine
-strip, tapped at each slice's clock pin on the south edge. The trunk is
-balanced against the insertion delay inside the slices, so that the spine
-paths between the leg and the slices see no more skew than a slice's port
-registers. The balance holds at SS and FF alike: the delay ahead of the
-top's own registers is a chain of buffers that each drive a long wire,
-because the slices' registers sit behind a wire branch and the slice's own
-tree, whose delay falls less from SS to FF than a buffer's does.
-``ring_clk`` is distributed in the same way. The SRAM clock pins hang on the
-register tree of their slice.
+``clk`` enters at the leg's west edge. A buffer at the port drives a trunk
+of BUFx12 stages, one at most every half slice pitch (61.3 um), north up the
+leg and east along the top row of the spine strip to the centre of the row
+of slice clock pins. There the trunk splits into six branches, one a slice.
+Each branch has five stages of the same BUFx12 driving half a pitch of wire,
+so that the outer slices' branches run straight and the inner ones turn
+back on themselves. The six branches are the same cells and wires, and an
+error of the wire estimate falls alike on all of them.
+
+The top's own registers and clock gates get a tree of their own from the
+tree builder, whose root hangs on the port buffer behind a chain of delay
+elements. The chain makes up the slices' branches and their inner tree: the
+mean clock arrival at the top's registers must equal the mean arrival at
+the slices' port registers, within 30 ps at SS and at FF. Two kinds of
+element set the chain's delay at both corners: stages like the trunk's,
+whose delay at FF is about 0.64 of that at SS, and BUFx12 cells with no
+wire, at about 0.60. ``ring_clk`` is distributed in the same way. The SRAM
+clock pins hang on the register tree of their slice.
+
+Table 9.1 gives the figures that the balance starts from.
+
+======================================  ===========  ===========
+Quantity                                SS (ps)      FF (ps)
+======================================  ===========  ===========
+Slice port registers from the clock     287.7        to be given
+pin (A0 slice of sign-off run 46)
+Trunk or branch stage (estimate)        41.5         26.7
+BUFx12 with no wire (estimate)          23.9         14.3
+======================================  ===========  ===========
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous at the pins. Each is
 synchronized in the leg and sent to the slices as a synchronous reset

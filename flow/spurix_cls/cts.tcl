@@ -4,94 +4,198 @@
 
 source flow/spurix_cls/load.tcl
 
-set block  [ord::get_db_block]
-set slices [lsort [lmap inst [$block getInsts] {
-    expr {[[$inst getMaster] getName] eq "cls_slice" ? $inst : [continue]}
-}]]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set clocks {clk ring_clk}
+set stage_master BUFx12_ASAP7_75t_L
+
+set slices {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "cls_slice"} {
+        lappend slices [list [lindex [$inst getLocation] 0] $inst]
+    }
+}
+set slices [lmap entry [lsort -integer -index 0 $slices] { lindex $entry 1 }]
+if {[llength $slices] != 6} {
+    error "expected 6 cls_slice instances, found [llength $slices]"
+}
 
 # ------------------------------------------------------------------------------
-# Clock trees
+# Registers' trees
 # ------------------------------------------------------------------------------
-# The builder gives the slices' clock pins a branch of their own beside the
-# registers' branch.
-set clocks {clk ring_clk}
+# The builder gets the top's own registers and clock gates alone. The slices'
+# clock pins are fed by the matched branches below, which it would buffer
+# again. Its long nets get repeaters every 60 um before any branch exists.
 foreach clock $clocks {
-    set slice_pins($clock) [lmap inst $slices { $inst findITerm $clock }]
+    set slice_pins($clock) {}
+    foreach inst $slices {
+        set iterm [$inst findITerm $clock]
+        $iterm disconnect
+        lappend slice_pins($clock) $iterm
+    }
 }
 
 set_wire_rc -clock -layer M5
-# The slice pins' branch crosses the spine on long nets (229 ps of wire to
-# one pin at FF), which get repeaters every 60 um. The builder's own latency
-# balancing is left out, because the balance below counts the slices'
-# internal delay, which the builder does not know.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable -dont_use_dummy_load \
-    -macro_clustering_size 1 -macro_clustering_max_diameter 10 \
     -delay_buffer_derate 0
 repair_clock_nets -max_wire_length 60
 
 proc new_buffer {name master x y} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    $inst setLocation $x $y
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
     $inst setPlacementStatus PLACED
     return $inst
 }
 
-# The cells from the clock port down to a sink, in that order.
-proc clock_path {iterm port_net} {
-    set net  [$iterm getNet]
-    set path {}
-    while {$net ne "NULL" && $net ne $port_net} {
-        set driver ""
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
-        }
-        if {$driver eq ""} { error "no driver on [$net getName]" }
-        set path [linsert $path 0 $driver]
-        set net [[$driver findITerm A] getNet]
-    }
-    if {$net ne $port_net} { error "[$iterm getName] is not reached from the clock port" }
-    return $path
+proc new_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+# A buffer at (x, y) that takes net and drives a new net of the given name.
+proc drive {net name master x y} {
+    set buffer [new_buffer $name $master $x $y]
+    [$buffer findITerm A] connect $net
+    set out [new_net ${name}_net]
+    [$buffer findITerm Y] connect $out
+    return $out
+}
+
+proc pin_center {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
 # ------------------------------------------------------------------------------
-# Clock port buffers
+# Geometry
 # ------------------------------------------------------------------------------
-# The builder leaves the port driving the slice branch's root half the die
-# away, through 350 ps of wire at FF. A buffer at the port drives both roots.
+# The slices' clock pins stand in a row at one pitch. The branches part at
+# the row's centre, in the spine's top row, and each is a chain of the same
+# number of stages, each a BUFx12 driving half a pitch of wire. The inner
+# slices' chains turn back on themselves to make up the length. Every branch
+# is then the same cells and wires, so that whatever the estimate misses on
+# their wires is missed alike on all six. On the last routed top, whose
+# builder branched to the slices at three depths and whose clock-net repair
+# then added repeaters to the outer ones, the slices' clock pins arrived
+# over 151 ps at SS (466 to 617 ps).
+set slice_y [lindex [[lindex $slices 0] getLocation] 1]
+set stage_y [expr {$slice_y - round(2.0 * $dbu)}]
+
+proc branch_moves {offset step count} {
+    set direction [expr {$offset < 0 ? -1 : 1}]
+    set straight [expr {round(abs($offset) / double($step))}]
+    if {abs($straight * $step - abs($offset)) > 500} {
+        error "a slice pin is [expr {$offset / 1e3}] um from the centre, not a whole number of stages"
+    }
+    if {($count - $straight) % 2} {
+        error "a branch of $straight stages can't be made $count stages long"
+    }
+    set moves {}
+    for {set index 0} {$index < ($count - $straight) / 2} {incr index} {
+        lappend moves $direction [expr {-$direction}]
+    }
+    for {set index 0} {$index < $straight} {incr index} {
+        lappend moves $direction
+    }
+    return [lmap move $moves { expr {$move * $step} }]
+}
+
+# A chain of stages from net, starting at x and moving as given. Returns the
+# last stage's output net.
+proc build_branch {net prefix x moves} {
+    global stage_master stage_y
+    set index 0
+    foreach move $moves {
+        set net [drive $net ${prefix}_stage[incr index] $stage_master $x $stage_y]
+        set x [expr {$x + $move}]
+    }
+    return $net
+}
+
+# ------------------------------------------------------------------------------
+# Trunks and branches
+# ------------------------------------------------------------------------------
 foreach clock $clocks {
+    set xs [lmap iterm $slice_pins($clock) { lindex [pin_center $iterm] 0 }]
+    set pitch [expr {([lindex $xs end] - [lindex $xs 0]) / 5.0}]
+    for {set index 1} {$index < 6} {incr index} {
+        set spacing [expr {[lindex $xs $index] - [lindex $xs [expr {$index - 1}]]}]
+        if {abs($spacing - $pitch) > 100} {
+            error "the slices' $clock pins are not at one pitch"
+        }
+    }
+    set step [expr {round($pitch / 2.0)}]
+    set center [expr {round(([lindex $xs 0] + [lindex $xs end]) / 2.0)}]
+    set count [expr {round(([lindex $xs end] - $center) / double($step))}]
+
+    # Port buffer and trunk to the centre: north up the leg, then east along
+    # the spine, one stage at most every half pitch.
     set bterm    [$block findBTerm $clock]
     set port_net [$bterm getNet]
-    set box      [$bterm getBBox]
-    set buffer [new_buffer ${clock}_port_buffer BUFx12_ASAP7_75t_L \
-        [expr {[$box xMax] + 2000}] [$box yMin]]
-    set loads [lmap iterm [$port_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-    set net [odb::dbNet_create $block ${clock}_port]
-    $net setSigType CLOCK
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $net
+    set roots [lmap iterm [$port_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $roots] != 1} {
+        error "the builder left [llength $roots] loads on the $clock port"
     }
-    [$buffer findITerm A] connect $port_net
-    [$buffer findITerm Y] connect $net
+    set builder_root [[lindex $roots 0] getInst]
+    [lindex $roots 0] disconnect
+
+    lassign [[$bterm getBBox] xMax] port_x
+    set port_y [[$bterm getBBox] yMin]
+    set x [expr {$port_x + round(2.0 * $dbu)}]
+    set net [drive $port_net ${clock}_port_buffer BUFx12_ASAP7_75t_L $x $port_y]
+    set trunk_nets($clock) [list $net]
+    set length [expr {($stage_y - $port_y) + ($center - $x)}]
+    set trunk_count [expr {int(ceil($length / double($step)))}]
+    for {set index 1} {$index < $trunk_count} {incr index} {
+        set along [expr {$length * $index / $trunk_count}]
+        set rise [expr {$stage_y - $port_y}]
+        if {$along <= $rise} {
+            set point [list $x [expr {$port_y + $along}]]
+        } else {
+            set point [list [expr {$x + $along - $rise}] $stage_y]
+        }
+        set net [drive $net ${clock}_trunk$index $stage_master {*}$point]
+        lappend trunk_nets($clock) $net
+    }
+    set split [drive $net ${clock}_split $stage_master $center $stage_y]
+
+    # One branch a slice. The registers' tree hangs on the trunk (below).
+    set slice_index 0
+    foreach iterm $slice_pins($clock) x_pin $xs {
+        set moves [branch_moves [expr {$x_pin - $center}] $step $count]
+        set out [build_branch $split ${clock}_slice$slice_index $center $moves]
+        $iterm connect $out
+        incr slice_index
+    }
+    [$builder_root findITerm A] connect [lindex $trunk_nets($clock) 0]
+    set tree_root($clock) $builder_root
+    puts [format "tree %s: trunk %d stages, %d branch stages of %.2f um from x %.2f um" \
+        $clock $trunk_count $count [expr {$step / double($dbu)}] [expr {$center / double($dbu)}]]
 }
 global_connect
 
 # ------------------------------------------------------------------------------
 # Balance
 # ------------------------------------------------------------------------------
-# The slice's own insertion delay is written with its views. The top's
-# registers must arrive that much after the slice pins, so delay elements go
-# ahead of whichever root is early. The pins' branch is mostly wire, which
-# does not speed up at FF as buffers do, so buffers alone balance only one
-# corner: balanced at SS the slice inputs missed hold at FF by 115 ps, and
-# balanced at FF the slice outputs missed it at SS. A chain of buffers and
-# buffered wire closes both (below).
+# The slice's views give the mean arrival at its port registers from its
+# clock pin, and the registers' tree must arrive that much after the slice
+# pins. The tree's root hangs on the port buffer, behind a chain of two
+# kinds of delay element, both BUFx12: stages like the trunk's, which drive
+# half a pitch of wire to the next and stand alternately at the root and
+# half a pitch away, and elements at the root that drive no wire. A trunk
+# stage's delay falls to about 0.72 of its SS value at FF, a bare element's
+# to 0.60, and the slice's own tree to 0.63, so the counts of the two set
+# the gap at both corners. The stages match the trunk and branch stages on the
+# slices' side, so that an error of the estimate on those wires is made on
+# both sides. The last routed top balanced with four elements 114 um apart,
+# which read 90 to 100 ps each on the routed wires against 64 ps estimated,
+# and its registers arrived 90 ps after the slices' on average.
 set ::clock_tree_built 1
 read_sdc constraints/spurix_cls_func.sdc
-estimate_parasitics -placement
 
 foreach file $::env(SLICE_LATENCY) {
     set latency_file [open $file]
@@ -108,230 +212,128 @@ proc pin_arrival {iterm clock corner} {
     return [expr {[dict get $times $clock $corner] * 1e12}]
 }
 
-proc slice_arrival {clock corner} {
-    global slice_pins
-    sta::worst_slack_cmd max
-    set total 0.0
-    foreach iterm $slice_pins($clock) {
-        set total [expr {$total + [pin_arrival $iterm $clock $corner]}]
-    }
-    return [expr {$total / [llength $slice_pins($clock)]}]
-}
-
-proc register_arrival {clock corner} {
-    return [mean_clock_arrival $clock $corner]
-}
-
-proc delay_root {root_inst master count} {
-    set block [ord::get_db_block]
-    set input [$root_inst findITerm A]
-    for {set index 0} {$index < $count} {incr index} {
-        set net [$input getNet]
-        lassign [$root_inst getLocation] x y
-        set name [$root_inst getName]_delay[incr ::delay_count]
-        set buffer [new_buffer $name $master $x $y]
-        $input disconnect
-        [$buffer findITerm A] connect $net
-        set between [odb::dbNet_create $block ${name}_net]
-        $between setSigType CLOCK
-        [$buffer findITerm Y] connect $between
-        $input connect $between
-    }
-}
-
 proc corner_gaps {clock} {
-    global slice_latency
+    global slice_pins slice_latency
     estimate_parasitics -placement
+    sta::worst_slack_cmd max
     set gaps {}
     foreach corner {ss ff} {
-        set pins      [slice_arrival $clock $corner]
-        set registers [register_arrival $clock $corner]
-        puts [format "balance %s at %s: slice pins %.1f ps, slice registers %.1f ps, top registers %.1f ps" \
-            $clock $corner $pins [expr {$pins + $slice_latency($clock,$corner)}] $registers]
-        lappend gaps [expr {$pins + $slice_latency($clock,$corner) - $registers}]
+        set arrivals [lmap iterm $slice_pins($clock) { pin_arrival $iterm $clock $corner }]
+        set pins [expr {[tcl::mathop::+ {*}$arrivals] / 6.0}]
+        set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+        set registers [mean_clock_arrival $clock $corner]
+        set slice_registers [expr {$pins + $slice_latency($clock,$corner)}]
+        puts [format "balance %s at %s: slice pins %.1f ps (spread %.1f), slice registers %.1f ps, top registers %.1f ps" \
+            $clock $corner $pins $spread $slice_registers $registers]
+        lappend gaps [expr {$slice_registers - $registers}]
     }
     return $gaps
 }
 
-proc balance_gap {clock} {
-    lassign [corner_gaps $clock] ss ff
-    return [expr {($ss + $ff) / 2.0}]
-}
-
-# A chain of delay elements ahead of the registers' root. A buffer beside the
-# root drives almost no wire: its delay at FF is about 0.55 of that at SS, as
-# any cell's is. The slices' registers sit behind the pins' branch, mostly
-# wire, and the slice's own tree, and arrive at FF at about 0.65 of SS, so
-# buffers alone left the top's registers 22 ps late at SS and 21 ps early at
-# FF. Each element here is a BUFx12 that drives a wire to the next one, the
-# elements standing alternately at the root and at a point the same distance
-# away (north to the middle of the spine, then east along it), so that part
-# of every element's delay is the wire's own, which falls less at FF: at
-# 158 um an element added 87.9 ps at SS and 64.3 ps at FF, the ratio of the
-# gap. The count of elements is fixed from one measured at that length, and
-# the length is then bisected until the two corners' gaps, on average, are
-# closed.
-set slice_y [lindex [lsort -integer [lmap inst $slices { lindex [$inst getLocation] 1 }]] 0]
-set notch_top 0
-foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
-        set notch_top [[$blockage getBBox] yMax]
-    }
-}
-set spine_y [expr {($notch_top + $slice_y) / 2}]
-set dbu     [$block getDbUnitsPerMicron]
-
-proc clear_chain {root_inst} {
-    global chain chain_input
-    set key [$root_inst getName]
+proc clear_chain {key} {
+    global chain chain_input chain_output
     if {![info exists chain($key)]} return
-    set input [$root_inst findITerm A]
-    $input disconnect
+    $chain_output($key) disconnect
     foreach {inst net} $chain($key) {
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $net
     }
-    $input connect $chain_input($key)
     unset chain($key)
 }
 
-# The point a wire of length um away from (x0, y0): north to the spine's
-# middle, then east.
-proc far_point {x0 y0 length} {
-    global spine_y dbu
-    set reach [expr {round($length * $dbu)}]
-    set north [expr {max(0, $spine_y - $y0)}]
-    if {$reach <= $north} {
-        return [list $x0 [expr {$y0 + $reach}]]
+proc in_rows {x y} {
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        if {$x >= [$box xMin] && $x <= [$box xMax] - 2000 && $y >= [$box yMin] && $y <= [$box yMax]} {
+            return 1
+        }
     }
-    return [list [expr {$x0 + $reach - $north}] [expr {$y0 + $north}]]
+    return 0
 }
 
-# A chain's net is never named as a cell: read back from SPEF, nets named as
-# their driving buffers kept no wire (six drivers partially annotated), and
-# the top's registers read 250 ps early on the routed database.
-proc build_chain {root_inst count length} {
-    global chain chain_input
-    set block [ord::get_db_block]
-    clear_chain $root_inst
-    set key   [$root_inst getName]
-    set input [$root_inst findITerm A]
-    set chain_input($key) [$input getNet]
+# The chain from net to the input pin of the tree's root: stages, then bare
+# elements. The stages' far point lies west, east, north or south of the
+# root, whichever is in the rows.
+proc build_chain {key iterm net stages elements} {
+    global chain chain_output step stage_master
+    clear_chain $key
+    set chain_output($key) $iterm
     set chain($key) {}
-    lassign [$root_inst getLocation] x0 y0
-    set net $chain_input($key)
-    $input disconnect
-    for {set index 0} {$index < $count} {incr index} {
-        # The first element stands at the root, so that the net that the
-        # branches share does not grow.
-        if {$index % 2 == 0} {
-            set point [list $x0 $y0]
-        } else {
-            set point [far_point $x0 $y0 $length]
+    $iterm disconnect
+    lassign [[$iterm getInst] getLocation] x0 y0
+    set far ""
+    foreach {dx dy} {-1 0 1 0 0 1 0 -1} {
+        set x [expr {$x0 + $dx * $step}]
+        set y [expr {$y0 + $dy * $step}]
+        if {[in_rows $x $y]} {
+            set far [list $x $y]
+            break
         }
-        set name ${key}_delay[incr ::delay_count]
-        set buffer [new_buffer $name BUFx12_ASAP7_75t_L {*}$point]
+    }
+    if {$far eq ""} {
+        error "the tree's root [[$iterm getInst] getName] has no room for stages beside it"
+    }
+    for {set index 0} {$index < $stages + $elements} {incr index} {
+        set point [expr {$index < $stages && $index % 2 ? $far : [list $x0 $y0]}]
+        set name ${key}_delay[expr {$index + 1}]
+        set buffer [new_buffer $name $stage_master {*}$point]
         [$buffer findITerm A] connect $net
-        set net [odb::dbNet_create $block ${name}_net]
-        $net setSigType CLOCK
+        set net [new_net ${name}_net]
         [$buffer findITerm Y] connect $net
         lappend chain($key) $buffer $net
     }
-    $input connect $net
+    $iterm connect $net
 }
 
-proc chain_gap {clock root_inst count length} {
-    build_chain $root_inst $count $length
-    lassign [corner_gaps $clock] ss ff
-    return [list [expr {($ss + $ff) / 2.0}] $ss $ff]
+proc chain_gaps {clock key iterm net stages elements} {
+    build_chain $key $iterm $net $stages $elements
+    return [corner_gaps $clock]
 }
 
-set ::delay_count 0
 foreach clock $clocks {
-    set port_net [$block findNet ${clock}_port]
-    # The branches part at the first cell that the paths to a slice pin and
-    # to a top register do not share.
-    set register_pin ""
-    foreach pin [sta::all_registers -clock_pins] {
-        set inst [[ord::get_db_block] findInst [sta::get_full_name [$pin instance]]]
-        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
-        set iterm [$inst findITerm [$pin port_name]]
-        if {[catch {clock_path $iterm $port_net} register_path]} continue
-        set register_pin $iterm
-        break
-    }
-    if {$register_pin eq ""} {
-        puts "balance $clock: the top has no register of its own on this clock"
-        continue
-    }
-    set slice_path [clock_path [lindex $slice_pins($clock) 0] $port_net]
-    set split 0
-    while {[lindex $slice_path $split] eq [lindex $register_path $split]} {
-        incr split
-    }
-    set slice_root    [lindex $slice_path $split]
-    set register_root [lindex $register_path $split]
-    foreach pin $slice_pins($clock) {
-        if {[lsearch -exact [clock_path $pin $port_net] $slice_root] < 0} {
-            error "the slices' $clock pins are on more than one branch"
-        }
-    }
+    set builder_root $tree_root($clock)
+    set key ${clock}_registers
+    set root_input [$builder_root findITerm A]
+    set port_net [lindex $trunk_nets($clock) 0]
 
-    set base [corner_gaps $clock]
-    if {[lindex $base 0] > 0 && [lindex $base 1] > 0} {
-        # The registers are early at both corners. Each even count near the
-        # one that two elements at 100 um suggest is tried, the length
-        # bisected for it, and the count that leaves the smaller worst gap is
-        # kept. Fewer, longer wires fall less at FF.
-        set gap [expr {([lindex $base 0] + [lindex $base 1]) / 2.0}]
-        lassign [chain_gap $clock $register_root 2 100.0] two
-        set per_element [expr {($gap - $two) / 2.0}]
-        set guess [expr {max(2, 2 * int(round($gap / $per_element / 2.0)))}]
-        set best {}
-        foreach count [lsort -unique -integer [list [expr {max(2, $guess - 2)}] $guess [expr {$guess + 2}]]] {
-            set low 0.0
-            set high 300.0
-            for {set round 0} {$round < 10} {incr round} {
-                set length [expr {($low + $high) / 2.0}]
-                lassign [chain_gap $clock $register_root $count $length] mean ss ff
-                if {abs($mean) < 2.0} break
-                if {$mean > 0} {
-                    set low $length
-                } else {
-                    set high $length
-                }
-            }
-            set worst [expr {max(abs($ss), abs($ff))}]
-            puts [format "balance %s: %d elements %.1f um apart leave %.1f ps at SS and %.1f at FF" \
-                $clock $count $length $ss $ff]
-            if {$best eq "" || $worst < [lindex $best 0]} {
-                set best [list $worst $count $length]
-            }
-        }
-        lassign $best worst count length
-        lassign [chain_gap $clock $register_root $count $length] mean ss ff
-        puts [format "balance %s: kept %d elements %.1f um apart, %.1f ps left at SS and %.1f at FF" \
-            $clock $count $length $ss $ff]
-    } else {
-        # The registers are late: cells ahead of the slices' root close the
-        # mean gap.
-        set step 0.0
-        for {set round 0} {$round < 12} {incr round} {
-            set gap [balance_gap $clock]
-            if {abs($gap) < 12.0} break
-            # The first buffer measures the step, and the rest of the gap is
-            # closed in one go.
-            set count [expr {$step > 5.0 ? max(1, int(round(abs($gap) / $step))) : 1}]
-            if {$gap > 0} {
-                delay_root $register_root BUFx2_ASAP7_75t_L $count
-            } else {
-                delay_root $slice_root BUFx2_ASAP7_75t_L $count
-            }
-            if {$step == 0.0} {
-                set step [expr {abs($gap - [balance_gap $clock])}]
-            }
+    # Each kind's delay at both corners, from two of it alone.
+    lassign [chain_gaps $clock $key $root_input $port_net 0 0] ss ff
+    lassign [chain_gaps $clock $key $root_input $port_net 2 0] ss_stages ff_stages
+    lassign [chain_gaps $clock $key $root_input $port_net 0 2] ss_elements ff_elements
+    set stage_ss   [expr {($ss - $ss_stages) / 2.0}]
+    set stage_ff   [expr {($ff - $ff_stages) / 2.0}]
+    set element_ss [expr {($ss - $ss_elements) / 2.0}]
+    set element_ff [expr {($ff - $ff_elements) / 2.0}]
+    puts [format "balance %s: %.1f ps at SS and %.1f at FF to close; a stage adds %.1f and %.1f, an element %.1f and %.1f" \
+        $clock $ss $ff $stage_ss $stage_ff $element_ss $element_ff]
+
+    # The three pairs of counts that the two kinds' delays say leave the
+    # smallest worst corner are built and timed, and the best is kept. The
+    # gap can fall at FF less than either kind, and then no pair closes
+    # both corners exactly.
+    set ranked {}
+    for {set stage_count 0} {$stage_count <= 30} {incr stage_count} {
+        for {set element_count 0} {$element_count <= 30} {incr element_count} {
+            set left_ss [expr {$ss - $stage_count * $stage_ss - $element_count * $element_ss}]
+            set left_ff [expr {$ff - $stage_count * $stage_ff - $element_count * $element_ff}]
+            lappend ranked [list [expr {max(abs($left_ss), abs($left_ff))}] $stage_count $element_count]
         }
     }
+    set best {}
+    foreach entry [lrange [lsort -real -index 0 $ranked] 0 2] {
+        lassign $entry estimate stage_count element_count
+        lassign [chain_gaps $clock $key $root_input $port_net $stage_count $element_count] left_ss left_ff
+        set worst [expr {max(abs($left_ss), abs($left_ff))}]
+        puts [format "balance %s: %d stages and %d elements leave %.1f ps at SS and %.1f at FF" \
+            $clock $stage_count $element_count $left_ss $left_ff]
+        if {$best eq "" || $worst < [lindex $best 0]} {
+            set best [list $worst $stage_count $element_count]
+        }
+    }
+    lassign $best worst stage_count element_count
+    lassign [chain_gaps $clock $key $root_input $port_net $stage_count $element_count] ss ff
+    puts [format "balance %s: kept %d stages and %d elements, %.1f ps left at SS and %.1f at FF" \
+        $clock $stage_count $element_count $ss $ff]
 }
 global_connect
 
