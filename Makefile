@@ -311,7 +311,7 @@ test-flow-check: slice-dplace
 # ==============================================================================
 
 .PHONY: top-synth top-synth-timing top-floorplan top-scan top-pdn top-gplace top-stitch \
-        top-resize top-dplace top-report top-place top-cts top-grt top-route \
+        top-resize top-dplace top-report top-place top-cts top-trim top-grt top-route \
         top-route-spef top-eco top-eco-spef top-setup top-drc-fix top-drc-fix-spef top-skew \
         top-skew-spef top-skew-setup top-skew-setup-spef top-hold-guard top-hold top-final top-gds top-picture top-power-sources
 
@@ -502,15 +502,26 @@ top-cts: top-dplace top-tree-views
 	        SLICE_LATENCY="$(TOP_SLICE_LATENCY)" \
 	    $(TOP_RUN) $(TOP_LOGS)/cts.log flow/spurix_cls/cts.tcl
 
+# The clock balance is trimmed on global routes (flow/spurix_cls/clock_trim.tcl):
+# the slices' branches evened out by sizing their stages, and the gap to the
+# top's registers closed by the delay elements ahead of their tree.
+top-trim: top-cts
+	$(STAGE) $(TOP_BUILD)/trim.stamp $(TOP_BUILD)/trim.odb \
+	    $(TOP_BUILD)/cts.odb flow/spurix_cls/clock_trim.tcl flow/common/global_route_start.tcl \
+	    flow/spurix_cls/load_grt.tcl $(TOP_TREE_LOAD) $(TOP_SLICE_LATENCY) -- \
+	    $(TOP_ROUTED) INPUT=$(TOP_BUILD)/cts.odb OUTPUT=$(TOP_BUILD)/trim.odb $(TOP_TREE_ENV) \
+	        SLICE_LATENCY="$(TOP_SLICE_LATENCY)" LOAD=flow/spurix_cls/load_grt.tcl TOP_LAYER=M7 \
+	    $(TOP_RUN) $(TOP_LOGS)/trim.log flow/spurix_cls/clock_trim.tcl
+
 # The top has a stage of its own (flow/spurix_cls/global_route.tcl): its
 # repairs keep a 150 um bound on wire length and every buffer, slew and
 # capacitance get a 20% margin for detailed routing's detours, and hold a
 # 15 ps margin.
-top-grt: top-cts
+top-grt: top-trim
 	$(STAGE) $(TOP_BUILD)/grt.stamp $(TOP_BUILD)/grt.odb \
-	    $(TOP_BUILD)/cts.odb flow/spurix_cls/global_route.tcl flow/common/global_route_start.tcl \
+	    $(TOP_BUILD)/trim.odb flow/spurix_cls/global_route.tcl flow/common/global_route_start.tcl \
 	    flow/spurix_cls/load_grt.tcl $(TOP_TREE_LOAD) -- \
-	    $(TOP_ROUTED) INPUT=$(TOP_BUILD)/cts.odb OUTPUT=$(TOP_BUILD)/grt.odb $(TOP_TREE_ENV) \
+	    $(TOP_ROUTED) INPUT=$(TOP_BUILD)/trim.odb OUTPUT=$(TOP_BUILD)/grt.odb $(TOP_TREE_ENV) \
 	        LOAD=flow/spurix_cls/load_grt.tcl SDC=$(TOP_SDC) TOP_LAYER=M7 \
 	        TOP_SLEW_MARGIN=20 TOP_HOLD_MARGIN=15 \
 	    $(OPENROAD) $(TOP_LOGS)/grt.log flow/spurix_cls/global_route.tcl

@@ -152,6 +152,85 @@ R20    A ring reset of more than about 60 core   minor     None in the design, s
                                                            ring reset in any case.                   regression)
 =====  ========================================  ========  ========================================  ==============================
 
+1.1 Review of the reworked outline and clock
+--------------------------------------------
+
+The outline, bands and clock structure were reworked for a 110.7 um slice, a
+trunk with matched branches and the top's clock gates. A review that had
+only the requirements and the reworked specification worked cases through
+them by arithmetic and with small timing runs on the kit's libraries.
+Findings R21 to R31 are listed below with what has been done about each.
+
+=====  ========================================  ========  ========================================  ==============================
+No.    Failing case                              Severity  Fix                                       Covered by
+=====  ========================================  ========  ========================================  ==============================
+R21    The top's port budgets seemed to ignore   minor     No fault in the constraints: every port   top sign-off, next top build
+       about 850 ps of clock insertion at SS               budget counts from the top register       (not run on the new tree)
+       (res_data leaving at 920 ps against 538             nearest the mean clock arrival (section
+       ps).                                                10.2), as the sign-off port check does.
+                                                           The insertion delay is stated in the
+                                                           integration notes for the chip's clock
+                                                           tree.
+
+R22    Section 9 gave the delay chain no         serious   Section 9 states the target as the mean   tree study runs 59 to 62; A0
+       complete target: the trunk was left out,            arrival at the slices' port registers,    top run 63 (tree stage not yet
+       and the slice's FF latency, ring_clk and            trunk and branches included, at SS and    run)
+       B0 were missing.                                    FF, for both clocks and each revision;
+                                                           the tree stage measures it and the
+                                                           global-route stage trims it.
+
+R23    Only the port buffer is common to the     serious   Open. Planned: hang the registers' tree   not run; hold-buffer count to
+       top's tree and the slices' branches, so             on the trunk as late as its balance       be read on the next top build
+       5% OCV on about 800 ps of clock adds 80             allows, so that the trunk is common, and
+       ps at SS; hold into slices 0 and 1 would            bound the hold buffers added at the
+       need 40 to 50 ps on about 440 bits.                 boundary.
+
+R24    The slices' port budgets are taken        minor     No fault: the slice's budgets also count  slice sign-off runs 46 and 55
+       against an ideal clock, so an rs_*                  from its register nearest the mean
+       output reached its pin 125 ps after the             arrival (section 10.1), and the slice's
+       inside budget.                                      sign-off passes them on run 55.
+
+R25    A stage's FF/SS ratio runs from 0.59 to   serious   The global-route stage trims the          run 62: branches 541 to 583 ps
+       0.70 by metal layer, wider than the 0.60            branches by sizing their stages and       trimmed to 578 to 585 ps (GR);
+       to 0.64 that the chain's two kinds                  closes the mean gap with whole and        routed top not yet built
+       cover, so routing can break the match.              resized bare elements on global-route
+                                                           parasitics; the own clock-balance check
+                                                           judges the routed top.
+
+R26    Gated registers lose their clock in       minor     Sign-off times registers behind a gate    slice sign-off shift mode,
+       shift mode, where test_mode is held at 1            held open (its clock gates are proved as  runs 46 and 55
+       and OpenSTA passes no edge through the              enables); the flow's own sessions leave
+       ICG.                                                them untimed, as in the slice since run
+                                                           12.
+
+R27    B0 reads 52.0% against 53% with a strip   moderate  Listed as open (section 7.1): 53% needs   own utilization check on the
+       of one twentieth.                                   4,483 um2 of cells or an 11.4 um strip.   B0 build
+                                                           Read as a maximum it would pass, but the
+                                                           target is kept as the requirements state
+                                                           it.
+
+R28    The core is 739 rows (199.53 um), not     minor     Section 7.1 takes the core from the       own utilization check on run
+       199.73 um, so A0 reads 46.1%; the site              rows; the width stays at 110.7 um, since  56
+       is 0.054 um wide.                                   one more site breaks the locked 22,150
+                                                           um2.
+
+R29    The spine strip carries about 1,060 long  moderate  Open: judged on the top's global route    top global route, run 63
+       horizontal wires on 1,312 M4 and M6                 (overflow) in the next build. The strip   onwards (not yet run)
+       tracks (81%).                                       height is set by the notch and stays.
+
+R30    The slice origin at y 146 um is 32 nm     minor     Ring pins are on M4 at two tracks (pin    top floorplan of run 63
+       off the top's M4 grid, and the ring                 order files); the slices' y origin stays
+       pins' layer is not stated.                          at 145.824 um, which the top's floorplan
+                                                           places on the M5 and M4 grids.
+
+R31    No transition limit was stated at the     serious   The slice views hold every data input to  slice views of runs 56 and 58;
+       slice pins.                                         120 ps (max_transition), written for      flat timing on the next top
+                                                           that slew at setup and a sharp edge at
+                                                           hold; the top's repair and sign-off's
+                                                           slew check enforce it.
+=====  ========================================  ========  ========================================  ==============================
+
+
 2 Cases found sound
 ===================
 

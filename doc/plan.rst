@@ -219,18 +219,19 @@ the width is rounded to the 0.54 um site pitch:
 
     width = (12,545 + 4,399 / 0.46) / 200 = 110.54 um, rounded to 110.7 um
 
-The outlines of both revisions are given below. The B0 figure is the A0
-cell area over the smaller core.
+The core holds whole rows of 0.27 um from y 0.27 um, 739 rows (199.53 um) in
+A0 and 702 rows in B0. The outlines of both revisions are given below. The
+B0 figure is the A0 cell area over the smaller core.
 
-==========  ============  ====================  =================  ============
-Revision    Outline (um)  Die area (um2)        Core less macros   Utilization
-==========  ============  ====================  =================  ============
-A0          110.7 x 200   22,140                9,565 um2          46.0%
-B0          110.7 x 190   21,033                8,458 um2          52.0%
-==========  ============  ====================  =================  ============
+==========  ============  ==============  =================  ============
+Revision    Outline (um)  Die area (um2)  Core less macros   Utilization
+==========  ============  ==============  =================  ============
+A0          110.7 x 200   22,140          9,543 um2          46.1%
+B0          110.7 x 190   21,033          8,437 um2          52.1%
+==========  ============  ==============  =================  ============
 
 B0 stays under its 53% target with the strip at one twentieth of the
-height: 53% of 8,458 um2 is 4,483 um2, about 80 um2 more cells than A0's
+height: 53% of 8,437 um2 is 4,472 um2, about 70 um2 more cells than A0's
 layout holds. A narrower B0 would move its east pins, and a taller strip
 would break the one-twentieth rule, so the shortfall is listed as open.
 The die area of A0 is held to at most 22,150 um2 by the locked limits.
@@ -355,16 +356,28 @@ whose delay at FF is about 0.64 of that at SS, and BUFx12 cells with no
 wire, at about 0.60. ``ring_clk`` is distributed in the same way. The SRAM
 clock pins hang on the register tree of their slice.
 
-Table 9.1 gives the figures that the balance starts from.
+Table 9.1 gives the figures that the balance starts from, from the tree
+stage of the A0 top (run 63) on the routed A0 slice's views (run 56).
 
-======================================  ===========  ===========
-Quantity                                SS (ps)      FF (ps)
-======================================  ===========  ===========
-Slice port registers from the clock     287.7        to be given
-pin (A0 slice of sign-off run 46)
-Trunk or branch stage (estimate)        41.5         26.7
-BUFx12 with no wire (estimate)          23.9         14.3
-======================================  ===========  ===========
+======================================  ===========  ===========  =====
+Quantity                                SS (ps)      FF (ps)      Ratio
+======================================  ===========  ===========  =====
+Slice port registers from the clock     306.2        201.0        0.66
+pin
+Slice port registers from the clock     891.7        588.6        0.66
+port (trunk and branches included)
+Top registers from the clock port,      391.4        235.3        0.60
+no chain
+Gap to be made up by the chain          500.3        353.3        0.71
+Chain stage (estimate)                  40.4         26.0         0.64
+Bare BUFx12 (estimate)                  23.7         14.2         0.60
+======================================  ===========  ===========  =====
+
+No chain element falls as little at FF as the gap does, so a chain that
+closes the mean leaves the top's registers late at SS and early at FF: on
+run 63's estimate by 15.8 ps and 24.8 ps, within the 30 ps limit. Every
+cell falls to between 0.49 (RVT) and 0.59 (SLVT) of its SS delay at FF, and
+only wire falls less.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous at the pins. Each is
 synchronized in the leg and sent to the slices as a synchronous reset

@@ -1,0 +1,109 @@
+.. =====================================================================
+.. top_clock_tree.rst
+.. Top clock trunk, matched slice branches and the registers' chain
+.. =====================================================================
+
+==================================================
+Run record: top clock tree balanced to the slices
+==================================================
+
+1 Cause
+=======
+
+On the last routed top (sign-off run 53) the top's registers were clocked
+well after the slices' registers, although the tree stage had balanced them
+within 1 ps on its estimate. Read on sign-off's SS parasitics, the clock
+reached the six slices' pins at very different times, and the top's
+registers after all of them:
+
+.. code-block:: text
+
+   slice 0 clk pin 616.6    slice 3 clk pin 472.9
+   slice 1 clk pin 515.7    slice 4 clk pin 499.0
+   slice 2 clk pin 465.9    slice 5 clk pin 583.2
+   top registers mean 902.6 (slice latency 286.4, so slice registers 752 to 903)
+   delaybuf_0_clk_delay83..86: 90.5, 95.6, 92.9, 101.4 ps each (estimate 63.5)
+
+Two causes were read from the clock paths:
+
+- The builder reached the slices at three depths, and the clock-net repair
+  then put two or three more repeaters on the outer slices' branches only
+  (``wire12580`` to ``wire12588``). The tree's estimate already spread the
+  pins over 122 ps; routing made it 151 ps.
+- The delay chain ahead of the registers' tree drove wires 114 um long,
+  which read 90 to 100 ps each on the routed wires against 64 ps estimated.
+  The trunk's own repeaters, 45 um apart, read within 3% of the estimate.
+
+The own clock-balance check (``make clock-balance``) reads the same build
+flat: the top's port registers at 955.2 ps at SS, the slices' from 810.8 to
+981.7 ps, so slice 2 is 144.5 ps early, and at FF slice 2 is 113.9 ps early.
+
+2 Structure
+===========
+
+``flow/spurix_cls/cts.tcl`` now builds the slices' clock itself:
+
+- The builder gets the top's registers and clock gates alone; its long nets
+  are repaired before anything else is added.
+- A port buffer and a trunk of BUFx12 stages, at most half a slice pitch
+  apart, run north up the leg and east along the spine's top row to the
+  centre of the slice clock pins.
+- Six branches of five stages each, every stage a BUFx12 driving half a
+  pitch of wire, reach the six pins. The inner branches turn back on
+  themselves, so all six are the same cells and wires.
+- The registers' tree hangs on the port buffer behind a chain of two kinds
+  of element: stages like the trunk's and bare BUFx12 cells. The counts are
+  chosen from their delays at SS and FF.
+
+``flow/spurix_cls/clock_trim.tcl``, in the global-route stage, evens out the
+branches by sizing their stages and closes the mean gap by adding or
+removing bare elements and then sizing them, on global-route parasitics.
+
+3 Study runs
+============
+
+All study runs used run 50's placed top (the 116.1 um slices) and the old
+slice's route views, in scratch databases. The runs are listed below; gaps
+are the slices' port registers less the top's registers, in ps.
+
+====  ================================================  ==================  ==================
+Run   Structure                                         Tree stage (est.)   Global route
+====  ================================================  ==================  ==================
+59    branches, registers' tree fed from the split      SS +13.2, FF -15.9  not run
+      through five zigzag stages, 8-element chain on
+      the slices' side
+60    registers' tree on the trunk stage with the       SS +3.2, FF -2.1    clk SS -38.4,
+      smallest gap, one-length chain                                        FF -41.7; pins
+                                                                            680 to 715
+61    registers' tree on the port buffer, 8 stages      SS -6.1, FF +16.3   clk SS -36.2,
+      and 5 bare elements                                                   FF -12.0; pins
+                                                                            637 to 677
+62    run 61 trimmed on global routes                   n/a                 clk pins 578 to
+                                                                            585; SS +0.2,
+                                                                            FF +6.7
+====  ================================================  ==================  ==================
+
+What each run showed:
+
+- Run 59: fed from the split, the builder's tree from the spine's centre to
+  the registers in the leg took about 560 ps at SS, and the chain went to the
+  slices' side. Its delay fell at FF less than the registers' tree's.
+- Run 60: the trunk stage nearest the balance was far from the tree's root,
+  and the root then hung on an unbuffered wire of 263 um. Legalization and
+  global routing moved the gap by 40 to 120 ps.
+- Run 61: the gap to close falls to 0.68 of its SS value at FF, and the two
+  kinds of element reach only 0.60 and 0.64, so 16 ps are left at FF on the
+  estimate.
+- Run 62: on global routes the branches spread over 41 ps (the west
+  branches later than the east ones), which the trim closed to 7 ps with 40
+  stage resizes; the registers' side needed only sizing for ``clk`` and one
+  more element for ``ring_clk``.
+
+4 Open
+======
+
+- The routed top has not been built on this tree, so the balance on
+  extracted wires is not known. ``make clock-balance`` judges it.
+- Only the port buffer is common to the top's registers and the slices, so
+  on-chip variation counts on almost the whole clock path between them
+  (design review R23).
