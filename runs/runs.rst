@@ -133,6 +133,25 @@ No.  Level       Rev  Stage reached     WNS (ps)  TNS (ps)  Hold      Overflow  
 53   spurix_cls  a0   sign-off          +5.4      n/a       +6.7      0         0      3,462 um2   top_route.rst
 54   cls_slice   b0   hold stage        +5.9      0.0       +6.3      0         0      n/a         slice_rework.rst
 55   cls_slice   b0   sign-off          +5.3      n/a       +6.8      0         0      4,300 um2   slice_rework.rst
+56   cls_slice   a0   global route      -16.1     -26.8     -77.0     0         not    n/a         slice_outline.rst
+                      (110.7 um)                                                run
+57   cls_slice   b0   global route      n/a       n/a       n/a       2         not    n/a         slice_outline.rst
+                      (GRT-0116)                                                run
+58   cls_slice   b0   global route      +0.1      0.0       -33.2     0         not    n/a         slice_outline.rst
+                      (2 um keep-out)                                           run
+59   spurix_cls  a0   tree study        +13.2/    n/a       n/a       n/a       not    n/a         top_clock_tree.rst
+                      (run 50 placed)   -15.9                                   run
+60   spurix_cls  a0   tree study        +3.2/     n/a       n/a       n/a       not    n/a         top_clock_tree.rst
+                                        -2.1                                    run
+61   spurix_cls  a0   tree study        -6.1/     n/a       n/a       n/a       not    n/a         top_clock_tree.rst
+                                        +16.3                                   run
+62   spurix_cls  a0   tree study,       +0.2/     n/a       n/a       n/a       not    n/a         top_clock_tree.rst
+                      trimmed (GR)      +6.7                                    run
+63   spurix_cls  a0   global route      +1.6      0.0       +9.1      0         not    2,672 um2   top_clock_tree.rst
+                      (new tree,                                                run    (placed)
+                      clock gates)
+64   spurix_cls  b0   detailed place    +1.4      0.0       not run   0         not    2,659 um2   top_clock_tree.rst
+                                                                                run
 ===  ==========  ===  ================  ========  ========  ========  ========  =====  ==========  ==========================
 
 Runs 1 to 4 were made at commit ``119cfa2`` of the flow, run 5 on the flow
@@ -219,3 +238,15 @@ Runs 54 and 55 are the B0 slice, made with the slice stages of commit
 Run 54's setup is the setup guard's SS session on the repaired slice's
 extraction, its hold the hold stage's FF session on the same; run 55 is the
 full sign-off of its final slice, which ends in SIGNOFF PASS.
+
+Runs 56 to 58 are the slices at the 110.7 um outline, made with the flow of
+commit ``e76be4f`` and its successors up to ``b7cfd50`` (the slice stages
+did not change between them), both revisions from one synthesis netlist.
+Runs 59 to 62 are studies of the top's clock tree on run 50's placed top
+with the old slice's views, in scratch databases: their WNS column holds
+the gap between the slices' and the top's registers at SS and FF on the
+estimate (run 62 on global routes), in ps. Runs 63 and 64 are the tops of
+both revisions with the clock gates of commit ``64c9e5e``, placed on the
+new slices' placed views; run 63's tree and global route use the routed A0
+slice's views and the flow of commit ``b7cfd50``.
+

@@ -99,7 +99,39 @@ What each run showed:
   stage resizes; the registers' side needed only sizing for ``clk`` and one
   more element for ``ring_clk``.
 
-4 Open
+4 The A0 and B0 tops (runs 63 and 64)
+=====================================
+
+The tops of both revisions were placed with the clock gates and the new
+slices' views, and their trees built and trimmed with the routed slices'
+views. Table 4.1 gives the clock figures of ``clk`` (gaps are the slices'
+port registers less the top's registers, in ps), and table 4.2 compares run
+63 with the last build on the old tree.
+
+=========================================  ===================  ===================
+Step                                       A0 (run 63)          B0 (run 64)
+=========================================  ===================  ===================
+Tree stage, estimate                       SS -15.8, FF +24.8   SS -11.4, FF +16.0
+Slice pins on global routes, before trim   506.6 to 563.6       521.6 to 582.9
+Slice pins after trim                      565.7 to 568.9       not read
+Gap on global routes, before trim          SS +35.6, FF +48.2   not read
+Gap after trim (elements and sizes)        SS -16.1, FF +13.6   SS -8.6, FF +5.0
+``ring_clk`` gap after trim                SS -3.0, FF +5.3     SS -4.7, FF -2.1
+=========================================  ===================  ===================
+
+=========================================  ===================  ===================
+Figure                                     Run 42 (old tree)    Run 63 (new tree)
+=========================================  ===================  ===================
+Hold buffers, tree stage                   2,961                59
+Hold buffers, global-route stage           68                   10
+Setup at global route (SS)                 -38.3 ps             +1.6 ps
+Hold at global route (FF)                  +7.8 ps              +9.1 ps
+=========================================  ===================  ===================
+
+The trim takes 52 stage resizes for ``clk`` in A0 and one more element
+ahead of the registers' tree for each clock, at about 15 s a measurement.
+
+5 Open
 ======
 
 - The routed top has not been built on this tree, so the balance on

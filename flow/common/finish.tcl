@@ -32,8 +32,6 @@ write_verilog -remove_cells {FILLER* TAPCELL*} $stem.v
 # No routing follows in this session, so the wires are extracted here.
 source flow/common/parasitics.tcl
 extract_routed $stem.spef {ss ff}
-foreach corner {ss ff} {
-    puts "final slack at [string toupper $corner], extracted:"
-    report_worst_slack -max -corner $corner -digits 1
-    report_worst_slack -min -corner $corner -digits 1
-}
+puts "final slack on extracted wires, worst of SS and FF:"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
