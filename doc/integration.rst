@@ -20,8 +20,8 @@ south-west corner of the bounding box.
 ==========  ==================  =================================
 Revision    Bounding box (um)   Notch (um)
 ==========  ==================  =================================
-A0          768.6 x 346         x 50 to 768.6, y 0 to 110
-B0          768.6 x 336         x 50 to 768.6, y 0 to 110
+A0          736.1 x 346         x 50 to 736.1, y 0 to 110
+B0          736.1 x 336         x 50 to 736.1, y 0 to 110
 ==========  ==================  =================================
 
 The internal regions are given in *Spurix-CLS specification*, section 7.3.

@@ -152,6 +152,12 @@ No.  Level       Rev  Stage reached     WNS (ps)  TNS (ps)  Hold      Overflow  
                       clock gates)
 64   spurix_cls  b0   detailed place    +1.4      0.0       not run   0         not    2,659 um2   top_clock_tree.rst
                                                                                 run
+65   cls_slice   a0   sign-off          +0.5      n/a       +4.7      0         0      4,398 um2   slice_outline.rst
+                      (run 56 final)
+66   spurix_cls  a0   detailed route    not read  not read  not read  0         47     n/a         top_clock_tree.rst
+                      (run 63)
+67   cls_slice   b0   sign-off          +2.3      n/a       +5.3      0         0      4,357 um2   slice_outline.rst
+                      (run 58 final)
 ===  ==========  ===  ================  ========  ========  ========  ========  =====  ==========  ==========================
 
 Runs 1 to 4 were made at commit ``119cfa2`` of the flow, run 5 on the flow
@@ -249,4 +255,10 @@ estimate (run 62 on global routes), in ps. Runs 63 and 64 are the tops of
 both revisions with the clock gates of commit ``64c9e5e``, placed on the
 new slices' placed views; run 63's tree and global route use the routed A0
 slice's views and the flow of commit ``b7cfd50``.
+
+Runs 65 and 67 are the full sign-off runs of the final A0 and B0 slices of
+runs 56 and 58 (A0 ends in SIGNOFF FAIL on port skew alone, B0 on the VDD
+drop alone; both stand in ``signoff/pending``). Run 66 is run 63's top
+routed in detail on the routed A0 slice's views, read for its markers and,
+flat with run 65's slice, for the clock balance.
 

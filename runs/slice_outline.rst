@@ -3,9 +3,9 @@
 .. Slice rebuilt at the outline that 46% utilization gives
 .. =====================================================================
 
-==============================================
+===============================================
 Run record: slice at 46% utilization, A0 and B0
-==============================================
+===============================================
 
 1 Cause
 =======
@@ -64,3 +64,62 @@ repeated wire to the south edge. Its worst hold is a scan input
 (``u_dst_ip/g_separator[6].value[12]``, -77.0 ps at FF), launched from
 ``u_pair_a`` 135 ps earlier on the clock. Both come from the chain order
 that the narrower placement gave, and are left to the routed repair.
+
+3 Routed, repaired and signed off
+=================================
+
+Both slices went on through detailed routing (0 markers each), the routed
+repair, the setup guard and the hold stage at FF, and both routers'
+repairs ended at 0 markers (B0's repair needed ``flow/eco.sh``'s second
+attempt after a DRT-1231 stop). The routed repair of A0 inserted 996 hold
+buffers, most on the scan paths that the new chain order gave. Table 3.1
+gives the figures of the full sign-off runs and of the own checks on the
+same builds.
+
+=======================  =====================  =====================
+Figure                   A0 (runs 56, 65)       B0 (runs 58, 67)
+=======================  =====================  =====================
+Setup at SS              +0.5 ps                +2.3 ps
+Hold at FF               +4.7 ps                +5.3 ps
+Die area                 22,140 um2             21,033 um2
+Cell area                4,397.9 um2            4,357.3 um2
+Utilization (own check)  46.1%, passes          51.6%, fails (53%)
+SLVT share               20.7%                  20.6%
+Scan shift simulation    10 of 10 chains        10 of 10 chains
+Frozen pins (B0 to A0)   n/a                    0 changes
+Verdict                  FAIL: clocks           FAIL: ir
+=======================  =====================  =====================
+
+The two misses stand in ``signoff/pending``:
+
+.. code-block:: text
+
+   fail port_skew/func/SS/clk: 0.060901 ns (at most 0.04705),
+        u_dst_ip/g_separator[6].value[2]$_DFF_P_/CLK at 0.4255, mean 0.3646;
+        2 of 239 port registers over
+   fail drop/VDD: 1.0306 % (at most 1), 7.21 mV at clkbuf_leaf_0_clk (43.254, 103.14)
+
+- A0's port skew: the two registers are separator 6's ``value[2]``, which
+  drives ``scan_out[7]``, and ``value[3]``, which takes ``scan_in[8]``.
+  Both sit behind the separator's clock gate, 61 ps after the ports' mean
+  arrival, and count as port registers through the scan ports. The scan
+  stitch had cut chains 7 and 8 between them, because it orders flops by
+  place alone. The stitch stage now starts and ends every chain on an
+  ungated register (``flow/common/scan_stitch.tcl``); on A0's placement it
+  moved an end of chains 2, 3, 5, 6, 7 and 8. The slices were not rebuilt
+  from that stage in this session.
+- B0's VDD drop: the worst cell is a clock leaf buffer in the 2.8 um gap
+  between the field and mapper bands, under the final descriptor's south
+  edge. The earlier B0 (run 55, 45.4% utilization) passed; the grid there
+  was not changed.
+
+Only the pins are held to A0's layout in B0's configuration. With the
+logic held too, the frozen check found 4,006 registers whose cell or an
+input differs, because B0's own placement and repairs give other scan
+chains, buffers and sizes.
+
+4 Not done
+==========
+
+The growth of cell area after synthesis (3,510 um2 synthesized, 4,398 um2
+routed in A0) was not worked on in this build.

@@ -131,11 +131,45 @@ Hold at global route (FF)                  +7.8 ps              +9.1 ps
 The trim takes 52 stage resizes for ``clk`` in A0 and one more element
 ahead of the registers' tree for each clock, at about 15 s a measurement.
 
+Run 63 was then routed in detail (``make top-route``, eight threads, its
+bound of 8 passes): 47 markers remain, 42 of them M3 shorts, most in the
+leg (x 0 to 50 um, y 20 to 100 um) and in the spine at x 150 to 250 um.
+Its extraction was read flat with the final A0 slice of sign-off run 65 by
+``checks/clock_balance.tcl`` (the top's netlist written from the routed
+database, the functional constraints of the repository):
+
+.. code-block:: text
+
+   Clock arrivals of port registers, clk, corner ss (ps)
+   level                registers  clk pin     mean      min      max  slice - top
+   top                       2468            1037.8    988.8   1066.3
+   g_slice[0].u_slice         222    757.8   1065.6   1049.8   1076.3        +27.7
+   g_slice[1].u_slice         222    729.8   1037.4   1021.7   1048.2         -0.4
+   g_slice[2].u_slice         222    737.4   1042.6   1026.8   1053.3         +4.8
+   g_slice[3].u_slice         222    756.2   1063.1   1047.3   1073.8        +25.3
+   g_slice[4].u_slice         222    801.8   1108.1   1092.3   1118.9        +70.3
+   g_slice[5].u_slice         222    778.3   1083.6   1067.8   1094.4        +45.8
+   FAIL clock balance ss: g_slice[4].u_slice +70.3 ps, g_slice[5].u_slice +45.8 ps
+   FAIL clock balance ff: g_slice[0] +38.4 ps, g_slice[3] +39.1 ps, g_slice[4] +43.2 ps
+
+Against the last wide build (slices from -144.5 to +26.5 ps at SS and from
+-113.9 to +12.7 ps at FF) the worst copy is half as far off, but the check
+fails at both corners. The branches that the trim had evened out within
+3 ps on global routes read 729.8 to 801.8 ps at the slice pins once routed
+in detail: the east branches, which the trim slowed by smaller stages
+because they were early on global routes, came out the latest. A stage's
+delay depends on the metal that the router gives its wire (review finding
+R25), and neither estimate knows that in advance. The balance must
+therefore be trimmed on the extracted, routed top: resizing the branch
+stages and the delay elements there and routing again only their nets.
+
 5 Open
 ======
 
-- The routed top has not been built on this tree, so the balance on
-  extracted wires is not known. ``make clock-balance`` judges it.
+- The balance on the routed top fails (above). A trim stage on the
+  extracted, routed top is to follow; the repair, setup, hold and sign-off
+  stages of both tops have not been run on this tree.
+- The routed A0 top has 47 router markers before its repair stage.
 - Only the port buffer is common to the top's registers and the slices, so
   on-chip variation counts on almost the whole clock path between them
   (design review R23).

@@ -4,8 +4,9 @@
 # The logic cannot be held here. B0 is built from the same synthesis netlist
 # as A0, but its own placement gives other scan chains (they are stitched by
 # location) and its own repairs give other buffers and sizes, and the frozen
-# check compares with one start database only, A0's layout. Equivalence with
-# the synthesis netlist (equiv) holds the logic instead.
+# check compares with one start database only, A0's layout: with "logic"
+# kept it found 4,006 registers whose cell or an input differs (run 67).
+# Equivalence with the synthesis netlist (equiv) holds the logic instead.
 [frozen]
 start  = "build/cls_slice-a0/final.odb"
 keep   = ["pins"]

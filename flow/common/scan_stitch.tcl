@@ -155,18 +155,43 @@ proc first_stage {inst other_names} {
     return 0
 }
 
+# Nor may a chain start or end on a register behind a clock gate: its clock
+# arrives after the gate's, and as the register next to a scan port it sets
+# the ports' clock skew (the A0 slice's sign-off run 65 read 60.9 ps at SS
+# against 47.05 ps, on two separator registers that the stitch had put at
+# the ends of chains 7 and 8). Such flops are moved into the chain.
+proc gated {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc settle_end {chain other_flops} {
     set other_names {}
     foreach inst $other_flops { dict set other_names [$inst getName] 1 }
     set last [expr {[llength $chain] - 1}]
     for {set i $last} {$i > 0} {incr i -1} {
-        if {![first_stage [lindex $chain $i] $other_names]} break
+        set inst [lindex $chain $i]
+        if {![first_stage $inst $other_names] && ![gated $inst]} break
     }
     if {$i == 0} {
-        error "every flop of a chain is a synchronizer first stage"
+        error "no flop of a chain can end it: all are synchronizer first stages or gated"
     }
     set tail [lindex $chain $i]
-    return [concat [lreplace $chain $i $i] [list $tail]]
+    set chain [concat [lreplace $chain $i $i] [list $tail]]
+    for {set i 0} {$i < $last} {incr i} {
+        if {![gated [lindex $chain $i]]} break
+    }
+    if {$i == $last} {
+        error "no flop of a chain can start it: all are gated"
+    }
+    set head [lindex $chain $i]
+    return [concat [list $head] [lreplace $chain $i $i]]
 }
 
 # ------------------------------------------------------------------------------

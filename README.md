@@ -11,7 +11,7 @@ ASAP7 at a 941 ps core clock (1.0627 GHz) at SS, in two revisions, A0 and B0.
 
 ![Routed slice, A0, M3 to M6](runs/cls_slice-a0-routed.png)
 
-![Routed top, A0, with its six slices](runs/spurix_cls-a0-routed.png)
+![Routed top, A0, with its six slices, on the earlier 116.1 um slices (run 52)](runs/spurix_cls-a0-routed.png)
 
 ![Routed slice, B0](runs/cls_slice-b0-routed.png)
 
@@ -21,97 +21,94 @@ behaviour in `doc/interface.rst`, the review findings in
 
 ## Status
 
-Both levels of A0 are **signed off** by the `signoff` command (SIGNOFF
-PASS); the design as a whole is not yet, because flat timing across the
-hierarchy fails and the B0 top is not built; the B0 slice is signed off
-too. Both levels of A0 have been routed
-to GDS by `make`, the top last on the flow of commit `5347fc8` (runs 51 and
-52). The A0 slice (run 44: run 34's routed slice through a hold stage at FF
-alone that leaves the endpoints short of setup at SS without margin) ends
-its full `signoff` run (run 46, `runs/cls_slice-a0-signoff.txt`) in
-**SIGNOFF PASS**: setup +7.7 ps at SS, hold +3.2 ps at FF. The A0 top (run
-52: run 50's routed top, whose key-port registers' clock branch lost the two
-repeaters of the clock-net repair and its tree buffer moved to its leaves,
-then a setup stage at SS alone and a hold stage at FF alone) ends its full
-`signoff` run (run 53, `runs/spurix_cls-a0-signoff.txt`) in **SIGNOFF
-PASS**: setup +5.4 ps at SS, hold +6.7 ps at FF, port skew 42.6 ps at SS
-against 47.05 ps, and every other check passes. Flat timing across the
-hierarchy fails on setup at SS alone (-47.3 ps; hold +2.9 ps at FF, and
-shift passes): the slice views' checks are single values for a sharp edge
-at the pin, while the top drives many slice pins with slow slews (267 ps
-at the worst path's pin) (`runs/top_route.rst`, section 18). It has a row
-in `signoff/pending`. The
-B0 slice (run 54, from its own floorplan through the same stages) ends its
-full `signoff` run (run 55, `runs/cls_slice-b0-signoff.txt`) in **SIGNOFF
-PASS**: setup +5.3 ps at SS, hold +6.8 ps at FF. The B0 top was placed on
-an earlier flow (run 7) and has not been built on these views. The RTL is
-frozen at commit `5b0ca3a` (see below).
+The design is being closed again at the outline that the utilization
+targets give: the slice is now 110.7 um wide (116.1 um before) and the top
+736.1 um. The last full sign-off of all levels (A0 slice run 46, A0 top run
+53, B0 slice run 55, all SIGNOFF PASS) was made on the earlier, wider
+outline and its records stay in `runs/`; the builds on the new outline are
+not all signed off yet.
 
-Sign-off figures come from the slice's run 46 with the flow of commit
-`122ba57`, the top's run 53 with that of `5347fc8` and the B0 slice's run
-55 with the slice stages of `cfd61c7` (all recorded in
-`runs/signoff.csv`; each level's own checks and scan simulation on the same
-build), flat timing from sign-off runs 46 and 53, placement and routing figures from the runs
-named in `runs/runs.rst`, and bench figures from the bench of commit
-`5d98ab2`.
+On the new outline, made from a clean build folder with the flow of commit
+`d7ab622` (slice stages unchanged since `e76be4f`):
+
+- **A0 slice** (run 56, sign-off run 65, `runs/cls_slice-a0-signoff.txt`):
+  SIGNOFF FAIL on one check, port skew at SS, which stands in
+  `signoff/pending`: 60.9 ps against 47.05 ps on two separator registers
+  behind a clock gate, at the ends of scan chains 7 and 8. Setup +0.5 ps,
+  hold +4.7 ps, die 22,140 um2 (goal at most 22,150 um2), utilization
+  46.1%, and every other check passes. The cure, chains that start and end
+  only on ungated registers, rebuilds the slice from its stitch stage.
+- **B0 slice** (run 58, sign-off run 67, `runs/cls_slice-b0-signoff.txt`):
+  SIGNOFF FAIL on one check, the VDD drop, which stands in
+  `signoff/pending`: 1.031% against 1% at a clock leaf buffer in the gap
+  between the field and mapper bands. Setup +2.3 ps, hold +5.3 ps, its
+  pins held to A0's layout (frozen pins, 0 changes), utilization 51.6%
+  against 53% (pending: the strip of one twentieth leaves too little
+  core), and every other check passes.
+- **A0 top** (run 63): placed with the clock gates and the new slices'
+  views, with the new clock tree (a trunk and six matched branches, trimmed
+  on global routes) and globally routed: setup +1.6 ps and hold +9.1 ps on
+  global-route parasitics, 69 hold buffers where the old tree needed 3,029.
+  Routed in detail (run 66), it has 47 router markers, and the clock
+  balance read flat on its extraction fails: the slice copies' port
+  registers clock from 0.4 ps before to 70.3 ps after the top's at SS and
+  from 18.1 to 43.2 ps after them at FF, because the branches that the trim
+  had evened out on global routes came out 72 ps apart once routed in
+  detail (`runs/top_clock_tree.rst`). Its repair and sign-off were not run.
+- **B0 top** (run 64): placed, tree built and globally routed (setup
+  -5.2 ps, hold +8.6 ps on global routes); not detail-routed.
+
+Figures name their runs; `runs/runs.rst` lists every run and
+`runs/signoff.csv` the recorded sign-off figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, slice A0 | WNS >= 0 at 941 ps | +7.7 ps | signoff, run 46 |
-| Hold, slice A0 | >= 0 | +3.2 ps at FF | signoff, run 46 |
-| Setup at SS, top A0 | WNS >= 0 | +5.4 ps | signoff, run 53 |
-| Hold, top A0 | >= 0 | +6.7 ps at FF | signoff, run 53 |
-| Setup at SS, slice B0 | WNS >= 0 at 941 ps | +5.3 ps | signoff, run 55 |
-| Hold, slice B0 | >= 0 | +6.8 ps at FF | signoff, run 55 |
-| Setup at SS, top B0 | WNS >= 0 | +37.2 ps placed, ideal clocks (not built since) | run 7 |
+| Setup at SS, slice A0 | WNS >= 0 at 941 ps | +0.5 ps | signoff, run 65 |
+| Hold, slice A0 | >= 0 | +4.7 ps at FF | signoff, run 65 |
+| Die area, slice A0 | <= 22,150 um2 | 22,140 um2 | signoff goals, run 65 |
+| Clock port skew at SS, slice A0 | <= 47.05 ps | 60.9 ps, 2 of 239 over (pending) | signoff clocks, run 65 |
+| Setup at SS, slice B0 | WNS >= 0 at 941 ps | +2.3 ps | signoff, run 67 |
+| Hold, slice B0 | >= 0 | +5.3 ps at FF | signoff, run 67 |
+| Static IR drop, slice A0 / B0 | <= 1.0% | passes / VDD 1.031% (pending) | signoff ir, runs 65, 67 |
+| Setup at SS, top A0 | WNS >= 0 | +1.6 ps on global routes (sign-off not run) | run 63 |
+| Setup at SS, top B0 | WNS >= 0 | -5.2 ps on global routes (sign-off not run) | run 64 |
 | Lookups per cycle, four ports to four slices | >= 3.99 | 4.000 | bench `workload` |
 | Key-to-result latency | <= 22 cycles | 19 | bench `workload` |
-| Slice utilization A0 / B0 | 46% / 53% | 41.4% / 45.4% routed (cells over core less macros) | `make check-own`, runs 44, 54 |
-| SLVT share, slice A0 / top A0 / slice B0 | <= 25% | 20.1% / 2.2% / 20.9% routed | `make check-own`, runs 44, 52, 54 |
-| Channels between slices | <= 12 um | 11.964 um | `make check-own`, run 52 |
-| Static IR drop, slice / top | 1.0% / 2.0% | passes / passes | signoff ir, runs 46, 53 |
-| IR drop, slice and top together | 3.0% | VDD 1.90%, VSS 1.64% (slice 0.56%, top 1.34%) | `make check-own LEVEL=spurix_cls`, runs 46, 53 |
-| Clock slew at TT, slice / top | <= 60 ps | passes / 38.6 ps | signoff clocks, runs 46, 53 |
-| Clock port skew at SS, slice / top | <= 47.05 ps | passes / 42.6 ps (0 of 1463 over) | signoff clocks, runs 46, 53 |
-| Slew, slice / top | <= 320 ps | passes / passes | signoff electrical, runs 46, 53 |
-| DRC and LVS, slice | clean | drc 0 (stock markers aside), lvs pass | signoff, run 46 |
-| DRC and LVS, top | clean | drc 0 (stock markers aside), lvs pass | signoff, run 53 |
-| Router markers, slice / top | 0 | 0 / 0 | runs 46, 53 |
-| Flat timing, func at SS / func at FF and shift | WNS >= 0 | setup -47.3 ps, hold +23.7 ps / pass (hold +2.9 ps at FF) | `make flat-timing`, runs 46, 53 |
-| Clock balance, top to each slice copy, SS / FF | within 30 ps | -144.5 to +26.5 ps / -113.9 to +12.7 ps, fails | `make clock-balance`, runs 46, 53 |
-| Cells, slice / top | estimate 25,000 / 14,000 | 25,812 / 18,051 at synthesis | runs 28, 31 |
-| Bench coverage, lines / branches | >= 90% | 100% / 100% | signoff coverage |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 at both levels | signoff mutants |
-| Scan chains, final netlists of slice and top (A0), slice (B0) | every chain shifts | 10 of 10 at each | `make scan-sim`, runs 44, 52, 54 |
+| Slice utilization A0 / B0 | 46% / 53% | 46.1% / 51.6% (pending) | `make check-own`, runs 56, 58 |
+| SLVT share, slice A0 / slice B0 | <= 25% | 20.7% / 20.6% | `make check-own`, runs 56, 58 |
+| Channels between slices | <= 12 um | 11.988 um (floorplan of run 63) | run 63 |
+| Clock balance, top to each slice copy, SS / FF | within 30 ps | on global routes, means: -16.1 ps / +13.6 ps (A0), -8.6 / +5.0 ps (B0); routed A0: -0.4 to +70.3 ps / +18.1 to +43.2 ps, fails | runs 63, 64 |
+| Hold buffers in the top, tree and global-route stages | fewer than on the old tree | 69 (old tree: 3,029) | runs 42, 63 |
+| Clock gates in the top | the specification asks for clock gating | 27 ICGs, 1,378 of 2,884 flops | runs 63, 64 |
+| Flat timing | WNS >= 0 | not run on the new outline (last: setup -47.3 ps at SS, runs 46 and 53) | pending |
+| Cells, slice / top | estimate 25,000 / 14,000 | 25,812 / 14,646 at synthesis | runs 28, 63 |
+| Bench coverage, lines / branches | >= 90% | 100% / 100% | signoff coverage, runs 65, 67 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 | signoff mutants, run 65 |
+| Scan chains, final slices A0 / B0 | every chain shifts | 10 of 10 / 10 of 10 | `make scan-sim`, runs 56, 58 |
 
 Closed: the specification, reference model and testbench (design, bench,
-coverage and mutants pass at both levels), placement of both levels in both
-revisions, clock trees, routing, fill and GDS of both levels in A0; the full
-sign-off of both levels of A0 (SIGNOFF PASS, slice run 46 and top run 53);
-the B0 slice's tree, routing, repair, GDS, views and full sign-off (SIGNOFF
-PASS, run 55);
-the handover proof, the four-state reset check, the scan shift simulation
-of both levels' final netlists (10 of 10 chains, runs 44 and 52, and the B0
-slice's, run 54), the own
-utilization, SLVT, channel and IR-split checks, and the scan-input proof
-behind the top's functional false paths.
+coverage and mutants pass at both levels, also with the top's clock
+gates), the handover proof and the four-state reset check on the gated RTL,
+the A0 slice at 46.1% through GDS, views and sign-off apart from its one
+pending item, its own checks and scan shift simulation, the slice views'
+input slew limit (120 ps, `max_transition` on every data pin), the hold
+guard that now holds the slices' pins, slack on extracted wires in the
+final stage, the repeater search by function in the skew stage, the marker
+move derived from the marker in the DRC stage, and the own clock-balance
+check (`make clock-balance`, seen to fail on the last wide build).
 
-Open: the item in `signoff/pending`, flat timing's setup at SS. The slice
-views' setup and hold checks hold for a sharp edge at the pin, and the top
-drives 445 of the 1494 slice input pins with over 100 ps of slew at SS. The
-cure, a slew limit on the slice pins in the top's repair with the SS view
-written for it, changes the inputs of the top's tree and routing stages,
-and was not made in this build. The top's registers are also out of balance
-with the slices' on the routed top, where the tree stage's estimate had
-balanced them within 1 ps (the delay chain's elements read 90 to 100 ps
-each at SS on their routed wires). Timed flat, the slice copies' port
-registers clock between 144.5 ps before and 26.5 ps after the top's at SS,
-because the clock reaches the six slice pins between 510.9 and 669.5 ps;
-the paths between the levels carry it within their slack. The
-B0 top's placement on the B0 slice's views, tree, routing and sign-off are
-still to come. The port registers' skew is
-measured by the `signoff` command's clocks check, so no own script repeats
-it.
+Open, with their causes in `signoff/pending`, `runs/` and the design
+review (section 1.1): the A0 slice's port skew (scan chain ends on gated
+registers; the stitch stage is mended, the slices not yet rebuilt from
+it); the B0 slice's VDD drop; B0's utilization (52% against 53% with a strip of one
+twentieth, specification section 7.1); the tops of both revisions after
+global route (the A0 top's 47 router markers, repair, GDS and sign-off);
+flat timing; the clock balance on the routed top, which needs a trim on
+the extracted wires; the clock's corner split, since no delay
+element falls as little from SS to FF as the gap does (specification,
+section 9); on-chip variation on the uncommon clock path between the levels
+(review finding R23); the reduction of the cell area that grows after
+synthesis, which was not worked on.
 
 ### RTL freeze
 
