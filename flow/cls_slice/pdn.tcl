@@ -48,6 +48,83 @@ add_pdn_connect -grid sram -layers {M5 M6}
 pdngen
 
 # ------------------------------------------------------------------------------
+# Rows off the grid
+# ------------------------------------------------------------------------------
+# The core grid stops short of each macro's halo, so the last row below or
+# above a macro keeps an M1 rail that a via reaches only where no macro stands
+# over it. A cell there draws its current along tens of microns of rail: B0's
+# sign-off run 67 read its worst VDD drop (1.031%) at a clock buffer 15 um from
+# the nearest via on such a rail, and A0's run 65 read its two worst rows
+# there. Every stretch of row whose rails lie farther than one M5 pitch
+# (2.7 um, twice the grid's own spacing) from a via gets a hard blockage, so
+# no cell is placed on it.
+set ::unfed_reach_um 2.7
+proc unfed_row_blockages {block} {
+    set dbu [$block getDbUnitsPerMicron]
+    # Rail segments on M1, and the M3 landings of the grid's via stacks, by net
+    set rails {}
+    set landings {}
+    foreach net {VDD VSS} {
+        foreach sw [[$block findNet $net] getSWires] {
+            foreach b [$sw getWires] {
+                if {[$b isVia]} continue
+                set layer [[$b getTechLayer] getName]
+                set yc [expr {([$b yMin] + [$b yMax]) / 2}]
+                if {$layer eq "M1" && [$b getWireShapeType] eq "FOLLOWPIN"} {
+                    lappend rails [list $yc [$b xMin] [$b xMax]]
+                } elseif {$layer eq "M3"} {
+                    dict lappend landings $yc [expr {([$b xMin] + [$b xMax]) / 2}]
+                }
+            }
+        }
+    }
+    # Fed stretches: within reach of a via landing on the rail itself
+    set reach [expr {round($::unfed_reach_um * $dbu)}]
+    set fed {}
+    foreach r $rails {
+        lassign $r yc x0 x1
+        if {![dict exists $landings $yc]} continue
+        foreach x [dict get $landings $yc] {
+            if {$x < $x0 || $x > $x1} continue
+            dict lappend fed $yc [list [expr {max($x0, $x - $reach)}] [expr {min($x1, $x + $reach)}]]
+        }
+    }
+    set count 0
+    set area 0.0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set rx0 [$box xMin]; set rx1 [$box xMax]
+        # uncovered x intervals of either rail
+        set gaps {}
+        foreach y [list [$box yMin] [$box yMax]] {
+            set segs {}
+            if {[dict exists $fed $y]} { set segs [lsort -integer -index 0 [dict get $fed $y]] }
+            set x $rx0
+            foreach s $segs {
+                lassign $s s0 s1
+                if {$s1 <= $x} continue
+                if {$s0 > $x} { lappend gaps [list $x [expr {min($s0, $rx1)}]] }
+                set x [expr {max($x, $s1)}]
+                if {$x >= $rx1} break
+            }
+            if {$x < $rx1} { lappend gaps [list $x $rx1] }
+        }
+        foreach g $gaps {
+            lassign $g g0 g1
+            if {$g1 <= $g0} continue
+            odb::dbBlockage_create $block $g0 [$box yMin] $g1 [$box yMax]
+            incr count
+            set area [expr {$area + double($g1 - $g0) * ([$box yMax] - [$box yMin]) / $dbu / $dbu}]
+            puts [format "unfed row: x %.3f to %.3f um, y %.3f to %.3f um" [expr {double($g0)/$dbu}] [expr {double($g1)/$dbu}] [expr {double([$box yMin])/$dbu}] [expr {double([$box yMax])/$dbu}]]
+        }
+    }
+    puts [format "unfed rows: %d blockages, %.1f um2" $count $area]
+    return $count
+}
+
+unfed_row_blockages [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
 # Supply pins
 # ------------------------------------------------------------------------------
 # Rails that reach the side edges come out as M1 and M2 pin shapes as well.
