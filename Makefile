@@ -312,7 +312,7 @@ test-flow-check: slice-dplace
 
 .PHONY: top-synth top-synth-timing top-floorplan top-scan top-pdn top-gplace top-stitch \
         top-resize top-dplace top-report top-place top-cts top-trim top-grt top-route \
-        top-route-spef top-eco top-eco-spef top-setup top-drc-fix top-drc-fix-spef top-skew \
+        top-route-spef top-route-trim top-eco top-eco-spef top-setup top-drc-fix top-drc-fix-spef top-skew \
         top-skew-spef top-skew-setup top-skew-setup-spef top-hold-guard top-hold top-final top-gds top-picture top-power-sources
 
 # Stages run on four threads and the detailed routes and repair on eight. A
@@ -540,15 +540,35 @@ top-route-spef: top-route
 	    env INPUT=$(TOP_BUILD)/route.odb OUTPUT=$(TOP_BUILD)/route.spef \
 	    $(OPENROAD) $(TOP_LOGS)/route_spef.log flow/common/extract.tcl
 
+# The clock balance trimmed again on the routed wires
+# (flow/spurix_cls/clock_trim_routed.sh): the routed top and the slices'
+# final netlists timed flat on their extractions, one corner to a session,
+# and threshold-voltage swaps of the branch stages and of the delay elements
+# ahead of the top's registers' tree. Swaps keep every wire, so route.spef
+# stands for the trimmed database.
+TOP_SLICE_NETLIST := $(TOP_SLICE_DIR)/final.v
+TOP_SLICE_SPEF    := $(TOP_SLICE_DIR)/final.spef
+
+top-route-trim: top-route-spef top-final-views
+	$(STAGE) $(TOP_BUILD)/route_trim.stamp $(TOP_BUILD)/route_trim.odb \
+	    $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef $(TOP_SLICE_NETLIST) $(TOP_SLICE_SPEF) \
+	    flow/spurix_cls/clock_trim_routed.sh flow/spurix_cls/clock_trim_routed.tcl \
+	    flow/spurix_cls/clock_trim_solve.py flow/spurix_cls/clock_trim_apply.tcl \
+	    checks/flat_session.tcl checks/port_registers.tcl $(KIT_TCL) $(TOP_SDC) -- \
+	    env INPUT=$(TOP_BUILD)/route.odb SPEF=$(TOP_BUILD)/route.spef OUTPUT=$(TOP_BUILD)/route_trim.odb \
+	        SLICE_NETLIST=$(TOP_SLICE_NETLIST) SLICE_SPEF=$(TOP_SLICE_SPEF) SDC=$(TOP_SDC) \
+	        LOGS=$(TOP_LOGS) LIMIT_PS=$(BALANCE_LIMIT_PS) \
+	    flow/spurix_cls/clock_trim_routed.sh
+
 # Repair on the routed top, as for the slice. Clock wires are left as the
 # tree's balance loop made them.
 TOP_ECO_ENV := ECO_CLOCK_WIRE=0 ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 ROUTE_END_ITER=8
 
-top-eco: top-route-spef top-final-views
+top-eco: top-route-trim top-final-views
 	$(STAGE) $(TOP_BUILD)/eco.stamp $(TOP_BUILD)/eco.odb \
-	    $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef flow/common/eco.tcl \
+	    $(TOP_BUILD)/route_trim.odb $(TOP_BUILD)/route.spef flow/common/eco.tcl \
 	    flow/common/eco_reroute.tcl flow/common/parasitics.tcl $(TOP_FINAL_LOAD) -- \
-	    $(TOP_ROUTED) INPUT=$(TOP_BUILD)/route.odb SPEF=$(TOP_BUILD)/route.spef \
+	    $(TOP_ROUTED) INPUT=$(TOP_BUILD)/route_trim.odb SPEF=$(TOP_BUILD)/route.spef \
 	        OUTPUT=$(TOP_BUILD)/eco.odb $(TOP_SLICE_ENV) LOAD=flow/spurix_cls/load.tcl SDC=$(TOP_SDC) \
 	        $(TOP_ECO_ENV) THREADS=$(TOP_ROUTE_THREADS) \
 	    flow/eco.sh $(TOP_LOGS)/eco.log flow/common/eco.tcl

@@ -4,7 +4,7 @@
 # Sourced by the flat checks after they have named their files (corner,
 # slice_netlist, top_netlist, slice_spef, top_spef, sdc) and defined fail and
 # show. It leaves the drivers that report_parasitic_annotation counts in the
-# dict drivers, for the caller to judge.
+# dict drivers, for the caller to judge, and the procedure loaded_unannotated.
 
 foreach file [list $slice_netlist $top_netlist $slice_spef $top_spef $sdc] {
     if {![file isfile $file]} {
@@ -99,4 +99,33 @@ dict for {section count} $counts {
         show $annotation
         fail "report_parasitic_annotation does not list the $section drivers it counts"
     }
+}
+
+# Loaded drivers without parasitics: every partially annotated driver, and
+# each unannotated one that drives a load. The search stops at 20, which is
+# enough to fail.
+proc loaded_unannotated {drivers} {
+    set missing [dict get $drivers {partially unannotated}]
+    foreach name [dict get $drivers unannotated] {
+        if {[llength $missing] >= 20} {
+            break
+        }
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL"} {
+            fail "report_parasitic_annotation names $name, which is no pin"
+        }
+        set loads 0
+        set connected [$pin connected_pin_iterator]
+        while {[$connected has_next]} {
+            set other [$connected next]
+            if {![$other is_hierarchical] && [$other is_load]} {
+                incr loads
+            }
+        }
+        $connected finish
+        if {$loads} {
+            lappend missing $name
+        }
+    }
+    return $missing
 }

@@ -54,29 +54,7 @@ source checks/flat_session.tcl
 set unannotated [dict get $drivers unannotated]
 set partial     [dict get $drivers {partially unannotated}]
 
-# The search stops at 20 loaded drivers, which is enough to fail.
-set missing $partial
-foreach name $unannotated {
-    if {[llength $missing] >= 20} {
-        break
-    }
-    set pin [sta::find_pin $name]
-    if {$pin eq "NULL"} {
-        fail "report_parasitic_annotation names $name, which is no pin"
-    }
-    set loads 0
-    set connected [$pin connected_pin_iterator]
-    while {[$connected has_next]} {
-        set other [$connected next]
-        if {![$other is_hierarchical] && [$other is_load]} {
-            incr loads
-        }
-    }
-    $connected finish
-    if {$loads} {
-        lappend missing $name
-    }
-}
+set missing [loaded_unannotated $drivers]
 if {[llength $missing]} {
     show [join $missing "\n"]
     fail "loaded drivers lack parasitics ([llength $unannotated] unannotated,\
