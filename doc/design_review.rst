@@ -192,10 +192,13 @@ R24    The slices' port budgets are taken        minor     No fault: the slice's
 
 R25    A stage's FF/SS ratio runs from 0.59 to   serious   The global-route stage trims the          run 62: branches 541 to 583 ps
        0.70 by metal layer, wider than the 0.60            branches by sizing their stages and       trimmed to 578 to 585 ps (GR);
-       to 0.64 that the chain's two kinds                  closes the mean gap with whole and        routed top not yet built
-       cover, so routing can break the match.              resized bare elements on global-route
-                                                           parasitics; the own clock-balance check
-                                                           judges the routed top.
+       to 0.64 that the chain's two kinds                  closes the mean gap with whole and        run 66 routed: -0.4 to +70.3 ps
+       cover, so routing can break the match.              resized bare elements on global-route     (SS); run 68, trimmed on the
+                                                           parasitics; the routed top is trimmed     routed wires: -21.0 to +19.7 ps
+                                                           again, flat on its extraction, by         over both corners
+                                                           threshold-voltage swaps (make
+                                                           top-route-trim); the own clock-balance
+                                                           check judges the result.
 
 R26    Gated registers lose their clock in       minor     Sign-off times registers behind a gate    slice sign-off shift mode,
        shift mode, where test_mode is held at 1            held open (its clock gates are proved as  runs 46 and 55

@@ -379,6 +379,17 @@ run 63's estimate by 15.8 ps and 24.8 ps, within the 30 ps limit. Every
 cell falls to between 0.49 (RVT) and 0.59 (SLVT) of its SS delay at FF, and
 only wire falls less.
 
+The balance is trimmed twice. On global routes, the branch stages are sized
+and whole elements added or taken out (``make top-trim``). Once routed in
+detail, the top and the slices' final netlists are timed flat on their
+extracted wires, with the port registers of the own clock-balance check,
+and the branch stages and the chain's elements take the threshold-voltage
+flavour (LVT, RVT or SLVT) that brings every slice copy closest to the top
+at both corners (``make top-route-trim``). A flavour keeps the cell's
+footprint and pins, so no wire moves. On the routed A0 top of run 66 the
+copies went from -0.4 to +70.3 ps (SS) and +18.1 to +43.2 ps (FF) to
+-21.0 to -3.3 ps and +7.1 to +19.7 ps (run 68).
+
 ``rst_n`` and ``ring_rst_n`` are asynchronous at the pins. Each is
 synchronized in the leg and sent to the slices as a synchronous reset
 (``rst``, ``ring_rst``) through pipeline registers. All copies of a domain's

@@ -158,6 +158,8 @@ No.  Level       Rev  Stage reached     WNS (ps)  TNS (ps)  Hold      Overflow  
                       (run 63)
 67   cls_slice   b0   sign-off          +2.3      n/a       +5.3      0         0      4,357 um2   slice_outline.rst
                       (run 58 final)
+68   spurix_cls  a0   routed clock      not read  not read  not read  n/a       n/a    n/a         top_clock_tree.rst
+                      trim (run 66)
 ===  ==========  ===  ================  ========  ========  ========  ========  =====  ==========  ==========================
 
 Runs 1 to 4 were made at commit ``119cfa2`` of the flow, run 5 on the flow
@@ -261,4 +263,9 @@ runs 56 and 58 (A0 ends in SIGNOFF FAIL on port skew alone, B0 on the VDD
 drop alone; both stand in ``signoff/pending``). Run 66 is run 63's top
 routed in detail on the routed A0 slice's views, read for its markers and,
 flat with run 65's slice, for the clock balance.
+
+Run 68 is the routed clock trim of commit ``25721cc`` on run 66's routed
+top and extraction with run 65's slice, in a scratch folder: the worst
+difference between a slice copy's port registers and the top's went from
+70.3 ps to 21.0 ps (SS and FF together).
 

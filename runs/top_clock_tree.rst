@@ -163,12 +163,50 @@ R25), and neither estimate knows that in advance. The balance must
 therefore be trimmed on the extracted, routed top: resizing the branch
 stages and the delay elements there and routing again only their nets.
 
-5 Open
+5 Trim on the routed wires (run 68)
+===================================
+
+Run 68 is the stage ``make top-route-trim`` (flow of commit ``25721cc``)
+run by hand on run 66's routed A0 top and its extraction, with run 65's
+slice netlist and parasitics, in a scratch folder. It times the two levels
+flat, one corner to a session, with the port registers of the clock-balance
+check, and measures what a threshold-voltage swap of each branch stage
+(LVT, RVT or SLVT) and of the delay elements ahead of the registers' tree
+does to each copy's difference. A swap keeps the footprint and the pins, so
+the wires and the extraction stand. The solver tries every flavour of each
+branch's five stages and every count of elements of each flavour, and keeps
+the choice with the smallest worst difference over both corners.
+
+A swap to RVT slows a stage by 9 to 25 ps at SS and 2.5 to 8 ps at FF; one
+to SLVT speeds it by 5 to 15 ps at SS and 1.2 to 4.7 ps at FF. Both move
+SS three times as far as FF, so they can even out the copies at each
+corner but hardly shift SS against FF. The first round predicted a worst
+of 20.1 ps and measured 24.9 ps (the swaps do not add exactly); the second
+round starts from the measured result::
+
+   round  swaps  slices - top at SS (ps)       slices - top at FF (ps)
+   0          0  -0.4 .. +70.3                 +18.1 .. +43.2
+   1         39  -11.6 .. +3.3                 +11.9 .. +24.9
+   2         25  -21.0 .. -3.3                 +7.1 .. +19.7
+
+   trim: kept round2, worst 20.98 ps from the top's port registers at SS
+   or FF, limit 30 ps
+
+The result is within the 30 ps limit at both corners with 9 ps to spare.
+What is left is the corners' split: the slices' port registers come 12 ps
+earlier than the top's at SS on average and 15 ps later at FF, because the
+top's chain of elements falls to 0.60 to 0.64 of its SS delay at FF where
+the slices' branches and trees fall to 0.66 to 0.68 (section 3, and table 9.1 of
+the specification). The sign-off
+run of this top was not made: its repair stages run on the new slices.
+
+6 Open
 ======
 
-- The balance on the routed top fails (above). A trim stage on the
-  extracted, routed top is to follow; the repair, setup, hold and sign-off
-  stages of both tops have not been run on this tree.
+- The balance on the routed top failed before the routed trim (section 4)
+  and read 21.0 ps at worst after it (section 5, on run 66's top). The
+  repair, setup, hold and sign-off stages of both tops have not been run on
+  this tree.
 - The routed A0 top has 47 router markers before its repair stage.
 - Only the port buffer is common to the top's registers and the slices, so
   on-chip variation counts on almost the whole clock path between them
