@@ -1002,3 +1002,5 @@ test-clock-balance:
 	grep "^FAIL clock balance ss: .* is of design 'spurix_cls', not cls_slice" $(BALANCE_CASES)/wrong_design.log
 	! env $(BALANCE_SMALL) $(BALANCE_STA) checks/clock_balance.tcl > $(BALANCE_CASES)/no_spef.log 2>&1
 	grep "^FAIL clock balance ss: no file tests/parasitics/SS.spef" $(BALANCE_CASES)/no_spef.log
+
+include mk/handoff.mk
