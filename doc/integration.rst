@@ -119,20 +119,73 @@ revisions ship.
 7 Hand-off
 ==========
 
-The Makefile builds the hand-off from a clean checkout. It contains the items
-below, for A0 and for B0.
+The Makefile builds the hand-off of a revision with ``make handoff``
+(``REV=b0`` for B0), once the flow has built both levels through GDS and the
+slice's views. Each level's views are written from its final build into
+``build/handoff/REV/LEVEL``. The target starts no flow stage and stops when a
+file of a final build is missing. The folder of a level holds the items
+below.
 
-=============================  ==============================================
-Item                           Contents
-=============================  ==============================================
-Databases                      ``cls_slice`` and ``spurix_cls``, routed
-GDS                            ``cls_slice`` and ``spurix_cls``
-Slice abstract                 LEF and Liberty of ``cls_slice``
-Pin orders                     pin order files of both levels
-Netlists                       ``cls_slice`` and ``spurix_cls``
-Parasitics                     SPEF of both levels
-Constraints                    SDC of both levels, ``func`` and ``shift``
-Reports                        timing and static IR drop of both levels
-=============================  ==============================================
+============  ================================================================
+Folder        Contents
+============  ================================================================
+``odb``       database of the final stage
+``gds``       GDS of the final stage, the top's with its slices
+``lef``       abstract, with every layer that the level uses blocked over its
+              whole outline
+``lib``       Liberty view at SS, TT and FF
+``verilog``   ``LEVEL.v`` unpowered, without fillers and taps, and
+              ``LEVEL_pg.v`` powered, without fillers
+``spef``      parasitics of the final layout
+``sdc``       constraints of ``func`` and ``shift`` as resolved on the layout
+``pins``      pin order files
+``timing``    setup and hold by mode and corner, with the ten worst paths of
+              each
+``ir``        static IR drop by rail, with a map of each rail
+``views``     the small views as they are committed under ``views/REV/LEVEL``
+``MANIFEST``  origin of the folder and the SHA-256 of every file
+============  ================================================================
+
+7.1 Origin
+----------
+
+Every text view begins with comment lines that name the database, the build
+folder and the commit it was made from. A commit with uncommitted changes in
+the checkout carries the suffix ``-dirty``. The database, GDS and maps are
+named in ``MANIFEST``, which ``sha256sum -c MANIFEST`` checks.
+
+7.2 Views
+---------
+
+ASAP7 has one set of extraction rules, so one SPEF (``LEVEL_nominal.spef``)
+serves SS, TT and FF. The constraints are read as sign-off reads them, with
+``scan_en`` and ``test_mode`` held by case analysis and the clock tree
+built, at all three corners. Port delays then count from the clock pin of a
+named register (``-reference_pin``).
+
+The slice's Liberty views are those that the top was built with. The top's
+are written from the resolved ``func`` constraints, one corner to a session,
+with ``clk`` and ``ring_clk`` undriven, because a timing model counts a
+clock port's driver into every arc. Their other ports keep the BUFx4 driver
+and 5 fF load of section 2. They model ``func`` mode only, so they have no
+scan arcs. They keep the clock tree path arcs of the timing model, and a
+timer that adds these to the clock pin's arrival (OpenSTA does) counts the
+block's clock latency twice. The slice's views drop them for that reason.
+
+Timing is reported on the SPEF, one corner to a session, for both modes at
+SS, TT and FF. The static IR drop is analyzed at SS (0.63 V), with every net
+at 10% activity and each SRAM adding 1.2 mW to its Liberty power. At the top
+each slice draws the total power of the slice's own analysis. The slice is
+fed over its supply pins and the top at the bump feed points of section 5.
+The maps show the drop on M1 in 2 um bins.
+
+7.3 Committed views
+-------------------
+
+``make handoff-views`` copies the LEF, Liberty, constraints, pin orders and
+the timing and IR summaries into ``views/REV/LEVEL``, each with one line
+that names the script that generated it. The copies are the same from one
+build of the same layout to the next, so they can be compared with a new
+build.
 
 The README states which levels have signed off.
