@@ -160,6 +160,12 @@ No.  Level       Rev  Stage reached     WNS (ps)  TNS (ps)  Hold      Overflow  
                       (run 58 final)
 68   spurix_cls  a0   routed clock      not read  not read  not read  n/a       n/a    n/a         top_clock_tree.rst
                       trim (run 66)
+69   cls_slice   a0   final             +4.0      n/a       -5.7      0         0      4,302 um2   slice_outline.rst
+70   cls_slice   b0   final             -7.6      n/a       +4.7      0         0      4,312 um2   slice_outline.rst
+71   cls_slice   a0   sign-off          +1.0      n/a       +3.2      0         0      4,302 um2   slice_outline.rst
+                      (run 69 final)
+72   cls_slice   b0   sign-off          +0.9      n/a       +6.5      0         0      4,312 um2   slice_outline.rst
+                      (run 70 final)
 ===  ==========  ===  ================  ========  ========  ========  ========  =====  ==========  ==========================
 
 Runs 1 to 4 were made at commit ``119cfa2`` of the flow, run 5 on the flow
@@ -268,4 +274,10 @@ Run 68 is the routed clock trim of commit ``25721cc`` on run 66's routed
 top and extraction with run 65's slice, in a scratch folder: the worst
 difference between a slice copy's port registers and the top's went from
 70.3 ps to 21.0 ps (SS and FF together).
+
+Runs 69 and 70 are both slices rebuilt from their power grid stage with the
+flow of commit ``719d4b1`` (rows off the grid blocked, chains ending on
+ungated registers); their slack is the final stage's reading on its own
+extraction, worst of SS and FF together. Runs 71 and 72 are their full
+sign-off runs, both SIGNOFF PASS.
 

@@ -1,34 +1,34 @@
 name,figure,value
 cls_slice-a0,bench_latency_cycles,19
 cls_slice-a0,bench_lookups_per_cycle,4
-cls_slice-a0,cell_area_um2,4397.91
+cls_slice-a0,cell_area_um2,4301.6
 cls_slice-a0,core_area_um2,22088
 cls_slice-a0,die_area_um2,22140
 cls_slice-a0,excepted_endpoints,520
 cls_slice-a0,exceptions,12
-cls_slice-a0,hold_slack_ns,0.00472
+cls_slice-a0,hold_slack_ns,0.003162
 cls_slice-a0,max_delays_ns,0.941
 cls_slice-a0,period_ns,0.941
-cls_slice-a0,power_mw,53.3317
-cls_slice-a0,setup_slack_ns,0.000487
+cls_slice-a0,power_mw,53.1706
+cls_slice-a0,setup_slack_ns,0.00099
 cls_slice-a0,synth_cells,25812
 cls_slice-a0,timed_endpoints,20618
-cls_slice-a0,wire_length_um,329114
+cls_slice-a0,wire_length_um,311923
 cls_slice-b0,bench_latency_cycles,19
 cls_slice-b0,bench_lookups_per_cycle,4
-cls_slice-b0,cell_area_um2,4357.32
+cls_slice-b0,cell_area_um2,4311.87
 cls_slice-b0,core_area_um2,20982.1
 cls_slice-b0,die_area_um2,21033
 cls_slice-b0,excepted_endpoints,520
 cls_slice-b0,exceptions,12
-cls_slice-b0,hold_slack_ns,0.005284
+cls_slice-b0,hold_slack_ns,0.00646
 cls_slice-b0,max_delays_ns,0.941
 cls_slice-b0,period_ns,0.941
-cls_slice-b0,power_mw,53.1194
-cls_slice-b0,setup_slack_ns,0.002261
+cls_slice-b0,power_mw,53.0297
+cls_slice-b0,setup_slack_ns,0.000853
 cls_slice-b0,synth_cells,25812
 cls_slice-b0,timed_endpoints,20618
-cls_slice-b0,wire_length_um,294967
+cls_slice-b0,wire_length_um,290030
 spurix_cls-a0,bench_latency_cycles,19
 spurix_cls-a0,bench_lookups_per_cycle,4
 spurix_cls-a0,cell_area_um2,3461.58

@@ -118,8 +118,50 @@ logic held too, the frozen check found 4,006 registers whose cell or an
 input differs, because B0's own placement and repairs give other scan
 chains, buffers and sizes.
 
-4 Not done
+4 Rebuilt from the grid and the stitch
+======================================
+
+Both slices were rebuilt from their power grid stage (runs 69 and 70, flow
+of commit ``719d4b1``). The grid now blocks every stretch of row whose rails
+lie farther than one M5 pitch (2.7 um) from a via: the core grid stops at
+each macro's halo, and the last row below or above a macro kept a rail
+that only reached a via where no macro stood over it. The pdn log lists 12
+stretches (72.9 um2) in both revisions, among them the row at y 102.87 to
+103.14 um under the mapper band, where run 67's worst cell sat 15 um from
+the nearest via. The stitch stage's rule of ungated chain ends came with
+the rebuild. Table 4.1 gives the new figures beside the old.
+
+=======================  ==================  ==================  ==================  ==================
+Figure                   A0 (runs 56, 65)    A0 (runs 69, 71)    B0 (runs 58, 67)    B0 (runs 70, 72)
+=======================  ==================  ==================  ==================  ==================
+Setup at SS              +0.5 ps             +1.0 ps             +2.3 ps             +0.9 ps
+Hold at FF               +4.7 ps             +3.2 ps             +5.3 ps             +6.5 ps
+Port skew at SS          60.9 ps, fails      16.8 ps             not read            12.1 ps
+Static IR drop (worst)   passes              0.43%               1.031%, fails       0.90%
+Cell area                4,397.9 um2         4,301.6 um2         4,357.3 um2         4,311.9 um2
+Hold buffers             3,519               2,964               not read            2,889
+Utilization (own check)  46.1%               45.1%, fails        51.6%, fails        51.1%, fails
+SLVT share               20.7%               21.0%               20.6%               21.0%
+Verdict                  FAIL: clocks        SIGNOFF PASS        FAIL: ir            SIGNOFF PASS
+=======================  ==================  ==================  ==================  ==================
+
+Both removed rows of ``signoff/pending`` were found empty by the first
+runs of the rebuilt slices (the command asked for their removal), and the
+slices were signed off again with the rows gone.
+
+A0's cell area fell by 96 um2, 43 um2 of it in hold buffers, so its
+utilization left the 46% band by 0.4 point, and it now stands in
+``signoff/pending`` with B0's. Of the hold buffers' chains, 1,227 in A0 and 1,113 in
+B0 end at the scan input (SI) of a flop, against about 150 at a D pin: the
+shift paths between neighbouring flops that sit under different clock
+gates or leaves need them. A stitch
+that keeps each chain within one gate's group as far as it can would save
+most of them; it was not written. At 4,302 um2, 46% needs a core about
+1 um narrower, which would move the slice pitch and the top's outline, and
+was not done.
+
+5 Not done
 ==========
 
-The growth of cell area after synthesis (3,510 um2 synthesized, 4,398 um2
-routed in A0) was not worked on in this build.
+The growth of cell area after synthesis (3,510 um2 synthesized, 4,302 um2
+routed in A0's run 69) was studied (section 4) but not reduced.
