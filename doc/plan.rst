@@ -540,6 +540,13 @@ which gives 13.2 mW of macro power a slice.
 The static IR limit of 3% per rail is shared out as 1.0% inside the slice and
 2.0% at the top, because the drops of the two levels add.
 
+The slice's core grid stops at each SRAM's halo, so the row just below or
+above a macro keeps a rail that the straps reach only where no macro stands
+over it. No cell is placed on a stretch of row whose rails lie more than one
+M5 pitch (2.7 um) from a via. In the slices of runs 69 and 70 this blocks
+12 stretches (72.9 um2), and the worst drops are 0.43% (A0) and 0.90% (B0)
+on sign-off runs 71 and 72.
+
 12 Routing, cells and test
 ==========================
 
