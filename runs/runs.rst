@@ -166,6 +166,10 @@ No.  Level       Rev  Stage reached     WNS (ps)  TNS (ps)  Hold      Overflow  
                       (run 69 final)
 72   cls_slice   b0   sign-off          +0.9      n/a       +6.5      0         0      4,312 um2   slice_outline.rst
                       (run 70 final)
+73   spurix_cls  a0   routed clock      -0.1      -0.1      -56.2     0         21     n/a         top_clock_tree.rst
+                      trim
+74   spurix_cls  b0   routed clock      +0.2      0.0       -11.7     0         10     n/a         top_clock_tree.rst
+                      trim
 ===  ==========  ===  ================  ========  ========  ========  ========  =====  ==========  ==========================
 
 Runs 1 to 4 were made at commit ``119cfa2`` of the flow, run 5 on the flow
@@ -280,4 +284,10 @@ flow of commit ``719d4b1`` (rows off the grid blocked, chains ending on
 ungated registers); their slack is the final stage's reading on its own
 extraction, worst of SS and FF together. Runs 71 and 72 are their full
 sign-off runs, both SIGNOFF PASS.
+
+Runs 73 and 74 are the tops of both revisions on the slices of runs 69 and
+70, from placement through detailed route and the routed clock trim, made
+with the flow of commit ``25721cc``; their slack is that of the
+global-route stage, and the DRC column counts the detailed router's
+markers.
 

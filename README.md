@@ -23,92 +23,90 @@ behaviour in `doc/interface.rst`, the review findings in
 
 The design is being closed again at the outline that the utilization
 targets give: the slice is now 110.7 um wide (116.1 um before) and the top
-736.1 um. The last full sign-off of all levels (A0 slice run 46, A0 top run
-53, B0 slice run 55, all SIGNOFF PASS) was made on the earlier, wider
-outline and its records stay in `runs/`; the builds on the new outline are
-not all signed off yet.
+736.1 um. Both slices are signed off on this outline. The tops of both
+revisions are routed in detail and their clock balance trimmed on the
+routed wires; their repair, GDS and sign-off were not run yet. The last
+full sign-off of the top (run 53) was made on the earlier, wider outline.
 
-On the new outline, made from a clean build folder with the flow of commit
-`d7ab622` (slice stages unchanged since `e76be4f`):
+Figures below come from the flow of commit `719d4b1` (slices, rebuilt from
+their grid stage onward) and `25721cc` (the tops, rebuilt from global
+placement onward on those slices):
 
-- **A0 slice** (run 56, sign-off run 65, `runs/cls_slice-a0-signoff.txt`):
-  SIGNOFF FAIL on one check, port skew at SS, which stands in
-  `signoff/pending`: 60.9 ps against 47.05 ps on two separator registers
-  behind a clock gate, at the ends of scan chains 7 and 8. Setup +0.5 ps,
-  hold +4.7 ps, die 22,140 um2 (goal at most 22,150 um2), utilization
-  46.1%, and every other check passes. The cure, chains that start and end
-  only on ungated registers, rebuilds the slice from its stitch stage.
-- **B0 slice** (run 58, sign-off run 67, `runs/cls_slice-b0-signoff.txt`):
-  SIGNOFF FAIL on one check, the VDD drop, which stands in
-  `signoff/pending`: 1.031% against 1% at a clock leaf buffer in the gap
-  between the field and mapper bands. Setup +2.3 ps, hold +5.3 ps, its
-  pins held to A0's layout (frozen pins, 0 changes), utilization 51.6%
-  against 53% (pending: the strip of one twentieth leaves too little
-  core), and every other check passes.
-- **A0 top** (run 63): placed with the clock gates and the new slices'
-  views, with the new clock tree (a trunk and six matched branches, trimmed
-  on global routes) and globally routed: setup +1.6 ps and hold +9.1 ps on
-  global-route parasitics, 69 hold buffers where the old tree needed 3,029.
-  Routed in detail (run 66), it has 47 router markers, and the clock
-  balance read flat on its extraction fails: the slice copies' port
-  registers clock from 0.4 ps before to 70.3 ps after the top's at SS and
-  from 18.1 to 43.2 ps after them at FF, because the branches that the trim
-  had evened out on global routes came out 72 ps apart once routed in
-  detail (`runs/top_clock_tree.rst`). Its repair and sign-off were not run.
-- **B0 top** (run 64): placed, tree built and globally routed (setup
-  -5.2 ps, hold +8.6 ps on global routes); not detail-routed.
+- **A0 slice** (run 69, sign-off run 71, `runs/cls_slice-a0-signoff.txt`):
+  SIGNOFF PASS. Setup +1.0 ps at SS, hold +3.2 ps at FF, port skew 16.8 ps
+  (60.9 ps before the scan chains were made to end on ungated registers),
+  worst drop 0.43%, die 22,140 um2 (goal at most 22,150 um2). Its own
+  utilization check fails: 45.1% against 46% +/- 0.5, because this build
+  holds 96 um2 less cell area than the one the width was derived from
+  (pending).
+- **B0 slice** (run 70, sign-off run 72, `runs/cls_slice-b0-signoff.txt`):
+  SIGNOFF PASS, its pins held to A0's layout. Setup +0.9 ps, hold +6.5 ps,
+  port skew 12.1 ps, worst drop 0.90% (1.031% before rows off the grid were
+  blocked). Utilization 51.1% against 53% (pending: the strip of one
+  twentieth leaves too little core).
+- **A0 top** (run 73): placed, tree, global route (setup -0.1 ps, hold
+  -56.2 ps at one key register behind a gate, on global routes) and
+  detailed route with 21 router markers. The routed clock trim took the
+  slice copies from +20.0 to +70.8 ps (SS) and +15.0 to +33.7 ps (FF)
+  against the top's port registers to -8.2 to -1.8 ps and -5.9 to +5.3 ps
+  (34 swaps). Repair, GDS and sign-off were not run.
+- **B0 top** (run 74): placed, tree, global route (setup +0.2 ps, hold
+  -11.7 ps on global routes) and detailed route with 10 router markers.
+  The routed clock trim took the slice copies from -23.0 to -6.1 ps (SS)
+  and -23.2 to -14.2 ps (FF) against the top's port registers to +2.4 to
+  +8.7 ps and -10.2 to -2.1 ps (35 swaps in two rounds). Repair, GDS and
+  sign-off were not run.
 
 Figures name their runs; `runs/runs.rst` lists every run and
 `runs/signoff.csv` the recorded sign-off figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, slice A0 | WNS >= 0 at 941 ps | +0.5 ps | signoff, run 65 |
-| Hold, slice A0 | >= 0 | +4.7 ps at FF | signoff, run 65 |
-| Die area, slice A0 | <= 22,150 um2 | 22,140 um2 | signoff goals, run 65 |
-| Clock port skew at SS, slice A0 | <= 47.05 ps | 60.9 ps, 2 of 239 over (pending) | signoff clocks, run 65 |
-| Setup at SS, slice B0 | WNS >= 0 at 941 ps | +2.3 ps | signoff, run 67 |
-| Hold, slice B0 | >= 0 | +5.3 ps at FF | signoff, run 67 |
-| Static IR drop, slice A0 / B0 | <= 1.0% | passes / VDD 1.031% (pending) | signoff ir, runs 65, 67 |
-| Setup at SS, top A0 | WNS >= 0 | +1.6 ps on global routes (sign-off not run) | run 63 |
-| Setup at SS, top B0 | WNS >= 0 | -5.2 ps on global routes (sign-off not run) | run 64 |
+| Setup at SS, slice A0 / B0 | WNS >= 0 at 941 ps | +1.0 ps / +0.9 ps | signoff, runs 71, 72 |
+| Hold, slice A0 / B0 | >= 0 | +3.2 ps / +6.5 ps at FF | signoff, runs 71, 72 |
+| Die area, slice A0 | <= 22,150 um2 | 22,140 um2 | signoff goals, run 71 |
+| Clock port skew at SS, slice A0 / B0 | <= 47.05 ps | 16.8 ps / 12.1 ps | signoff clocks, runs 71, 72 |
+| Static IR drop, slice A0 / B0 | <= 1.0% | 0.43% / 0.90% | signoff ir, runs 71, 72 |
+| Setup at SS, top A0 / B0 | WNS >= 0 | -0.1 ps / +0.2 ps on global routes (sign-off not run) | runs 73, 74 |
 | Lookups per cycle, four ports to four slices | >= 3.99 | 4.000 | bench `workload` |
 | Key-to-result latency | <= 22 cycles | 19 | bench `workload` |
-| Slice utilization A0 / B0 | 46% / 53% | 46.1% / 51.6% (pending) | `make check-own`, runs 56, 58 |
-| SLVT share, slice A0 / slice B0 | <= 25% | 20.7% / 20.6% | `make check-own`, runs 56, 58 |
+| Slice utilization A0 / B0 | 46% / 53% | 45.1% / 51.1% (both pending) | `make check-own`, runs 69, 70 |
+| SLVT share, slice A0 / slice B0 | <= 25% | 21.0% / 21.0% | `make check-own`, runs 69, 70 |
 | Channels between slices | <= 12 um | 11.988 um (floorplan of run 63) | run 63 |
-| Clock balance, top to each slice copy, SS / FF | within 30 ps | on global routes, means: -16.1 ps / +13.6 ps (A0), -8.6 / +5.0 ps (B0); routed A0: -0.4 to +70.3 ps / +18.1 to +43.2 ps, fails | runs 63, 64 |
-| Hold buffers in the top, tree and global-route stages | fewer than on the old tree | 69 (old tree: 3,029) | runs 42, 63 |
+| Clock balance, top to each slice copy, SS and FF | within 30 ps | routed and trimmed, before repair: A0 -8.2 to +5.3 ps, B0 -10.2 to +9.9 ps (`make top-route-trim`; the check on signed-off tops not run) | runs 73, 74 |
 | Clock gates in the top | the specification asks for clock gating | 27 ICGs, 1,378 of 2,884 flops | runs 63, 64 |
 | Flat timing | WNS >= 0 | not run on the new outline (last: setup -47.3 ps at SS, runs 46 and 53) | pending |
 | Cells, slice / top | estimate 25,000 / 14,000 | 25,812 / 14,646 at synthesis | runs 28, 63 |
-| Bench coverage, lines / branches | >= 90% | 100% / 100% | signoff coverage, runs 65, 67 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 | signoff mutants, run 65 |
-| Scan chains, final slices A0 / B0 | every chain shifts | 10 of 10 / 10 of 10 | `make scan-sim`, runs 56, 58 |
+| Bench coverage, lines / branches | >= 90% | 100% / 100% | signoff coverage, runs 71, 72 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 | signoff mutants, run 71 |
+| Scan chains, final slices A0 / B0 | every chain shifts | 10 of 10 / 10 of 10 | `make scan-sim`, runs 69, 70 |
 
 Closed: the specification, reference model and testbench (design, bench,
 coverage and mutants pass at both levels, also with the top's clock
 gates), the handover proof and the four-state reset check on the gated RTL,
-the A0 slice at 46.1% through GDS, views and sign-off apart from its one
-pending item, its own checks and scan shift simulation, the slice views'
-input slew limit (120 ps, `max_transition` on every data pin), the hold
-guard that now holds the slices' pins, slack on extracted wires in the
-final stage, the repeater search by function in the skew stage, the marker
-move derived from the marker in the DRC stage, and the own clock-balance
-check (`make clock-balance`, seen to fail on the last wide build).
+both slices at the 110.7 um outline through GDS, views and sign-off, their
+scan shift simulation, the slice views' input slew limit (120 ps,
+`max_transition` on every data pin), the hold guard that holds the slices'
+pins, slack on extracted wires in the final stage, the repeater search by
+function in the skew stage, the marker move derived from the marker in
+the DRC stage, the own clock-balance check (`make clock-balance`), the
+clock trim on the routed wires (`make top-route-trim`), and the hand-off
+views' make targets (`make handoff`, not yet run on final tops).
 
 Open, with their causes in `signoff/pending`, `runs/` and the design
-review (section 1.1): the A0 slice's port skew (scan chain ends on gated
-registers; the stitch stage is mended, the slices not yet rebuilt from
-it); the B0 slice's VDD drop; B0's utilization (52% against 53% with a strip of one
-twentieth, specification section 7.1); the tops of both revisions after
-global route (the A0 top's 47 router markers, repair, GDS and sign-off);
-flat timing; the clock balance on the routed top, which needs a trim on
-the extracted wires; the clock's corner split, since no delay
-element falls as little from SS to FF as the gap does (specification,
-section 9); on-chip variation on the uncommon clock path between the levels
-(review finding R23); the reduction of the cell area that grows after
-synthesis, which was not worked on.
+review (section 1.1): the slices' utilization (A0 45.1% after its cell
+area fell by 96 um2, B0 51.1% against 53% with a strip of one twentieth,
+specification section 7.1); the tops of both revisions after detailed
+route (repair, A0's hold miss of 56.2 ps left at global route, GDS and
+sign-off); flat
+timing; the clock balance after the tops' repair stages, which can move
+it; the clock's corner split, since no delay element falls as little from
+SS to FF as the gap does (specification, section 9); on-chip
+variation on the uncommon clock path between the levels (review finding
+R23); the cell area that grows after synthesis, mostly hold buffers on
+shift paths (`runs/slice_outline.rst`, section 4), which was not reduced;
+the top's hand-off Liberty, which keeps the timing model's clock tree path
+arcs that OpenSTA adds to the clock latency; and release 1.0.
 
 ### RTL freeze
 
@@ -164,7 +162,9 @@ Stages run by level and revision, each saving a database under
     make slice-gds REV=a0        # clock tree, routing, fill and GDS of the slice
     make slice-abstract REV=a0   # the slice's LEF and SS, FF and TT views from its final database
     make top-place REV=a0        # the top, with the placed slice's views
-    make top-gds REV=a0          # the top's tree, routing and GDS
+    make top-route-trim REV=a0   # the top's tree, routing, and the clock trimmed flat on its extraction
+    make top-gds REV=a0          # the top's repair, fill and GDS
+    make handoff REV=a0          # hand-off views of both levels from their final databases
     make signoff REV=a0          # every level to GDS, then sign-off and the own checks
     make test-flow-check         # the floorplan check on a bad input
     make scan-sim LEVEL=cls_slice REV=a0   # shift through every chain of a level (or spurix_cls)
