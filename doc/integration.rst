@@ -168,9 +168,14 @@ are written from the resolved ``func`` constraints, one corner to a session,
 with ``clk`` and ``ring_clk`` undriven, because a timing model counts a
 clock port's driver into every arc. Their other ports keep the BUFx4 driver
 and 5 fF load of section 2. They model ``func`` mode only, so they have no
-scan arcs. They keep the clock tree path arcs of the timing model, and a
-timer that adds these to the clock pin's arrival (OpenSTA does) counts the
-block's clock latency twice. The slice's views drop them for that reason.
+scan arcs. The timing model's setup, hold and clock-to-output arcs already
+count the clock latency from the clock pins, and its clock tree path arcs
+would give it again to a timer that adds them to the pin's arrival (OpenSTA
+does), so both levels' views leave them out. The latency goes beside each
+view instead, in ``LEVEL_CORNER_latency.txt`` (corner, clock, ps): the
+slice's is the mean clock arrival of its port registers, and the top's that
+of the top's own registers, to which the slices' are balanced. The DPU's
+clock tree uses it to place the block's clock pins in its own balance.
 
 Timing is reported on the SPEF, one corner to a session, for both modes at
 SS, TT and FF. The static IR drop is analyzed at SS (0.63 V), with every net

@@ -112,17 +112,18 @@ done
 # ------------------------------------------------------------------------------
 # Liberty views
 # ------------------------------------------------------------------------------
-# The slice's views are those of its abstract stage. The top's are written
-# here, one corner to a session: with several corners loaded, the fast view
-# would get the slow corner's clock-to-output.
+# The slice's views and their latency files are those of its abstract
+# stage. The top's are written here, one corner to a session: with several
+# corners loaded, the fast view would get the slow corner's clock-to-output.
 for corner in ss tt ff; do
     if [ "$level" = cls_slice ]; then
-        cp "$build/cls_slice_$corner.lib" "$out/lib/"
+        cp "$build/cls_slice_$corner.lib" "$build/cls_slice_${corner}_latency.txt" "$out/lib/"
     else
         env "${session[@]}" CORNERS=$corner RESOLVED_SDC="$out/sdc/${level}_func.sdc" \
             OUTPUT="$out/lib/${level}_$corner.lib" $openroad "$work/model_$corner.log" flow/handoff/model.tcl
     fi
     publish "$out/lib/${level}_$corner.lib"
+    publish "$out/lib/${level}_${corner}_latency.txt"
 done
 
 # The resolved SDC is stamped after the models have read it.
