@@ -79,14 +79,31 @@ proc buffers_above {inst} {
 }
 
 # The clock whose port a clock pin hangs from: the net at the top of its
-# buffer chain belongs to a port of the design.
+# chain of buffers and clock gates belongs to a port of the design. A clock
+# gate is passed through its clock input, the pin that its Liberty view marks
+# as a clock: the key ports' entries hang below one each.
+proc clock_input {inst} {
+    set input [$inst findITerm A]
+    if {$input ne "NULL"} { return $input }
+    set clock_inputs {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set ports [get_lib_pins -quiet */[[$inst getMaster] getName]/[[$iterm getMTerm] getName]]
+        if {[llength $ports] && [get_property [lindex $ports 0] is_clock]} {
+            lappend clock_inputs $iterm
+        }
+    }
+    if {[llength $clock_inputs] == 1} { return [lindex $clock_inputs 0] }
+    return NULL
+}
+
 proc clock_of {iterm} {
     set net [$iterm getNet]
     for {set depth 0} {$depth < 64} {incr depth} {
         foreach bterm [$net getBTerms] { return [$bterm getName] }
         set driver [driver_of $net]
         if {$driver eq "NULL"} { return "" }
-        set input [$driver findITerm A]
+        set input [clock_input $driver]
         if {$input eq "NULL"} { return "" }
         set net [$input getNet]
     }
