@@ -170,6 +170,14 @@ No.  Level       Rev  Stage reached     WNS (ps)  TNS (ps)  Hold      Overflow  
                       trim
 74   spurix_cls  b0   routed clock      +0.2      0.0       -11.7     0         10     n/a         top_clock_tree.rst
                       trim
+75   spurix_cls  a0   final             -89.7     n/a       +1.7      0         2      3,329 um2   top_repair.rst
+                      (of run 73)
+76   spurix_cls  b0   final             -112.8    n/a       +3.8      0         1      3,325 um2   top_repair.rst
+                      (of run 74)
+77   spurix_cls  a0   sign-off          -85.1     -2,928.0  +1.7      0         2      3,329 um2   top_repair.rst
+                      (run 75 final)
+78   spurix_cls  b0   sign-off          -110.5    -2,799.0  +2.9      0         1      3,325 um2   top_repair.rst
+                      (run 76 final)
 ===  ==========  ===  ================  ========  ========  ========  ========  =====  ==========  ==========================
 
 Runs 1 to 4 were made at commit ``119cfa2`` of the flow, run 5 on the flow
@@ -290,4 +298,12 @@ Runs 73 and 74 are the tops of both revisions on the slices of runs 69 and
 with the flow of commit ``25721cc``; their slack is that of the
 global-route stage, and the DRC column counts the detailed router's
 markers.
+
+Runs 75 and 76 are those tops repaired to GDS (``make top-gds``) with the
+flow of commit ``fece1f1``; their slack is the final stage's reading on its
+own extraction, worst of SS and FF together, and the DRC column counts the
+markers that the router left. Runs 77 and 78 are their full sign-off runs,
+both SIGNOFF FAIL (``runs/top_repair.rst``); their TNS is the sum of the
+setup misses that sign-off gives, and the DRC column the markers of its
+routing check.
 

@@ -31,16 +31,16 @@ cls_slice-b0,timed_endpoints,20618
 cls_slice-b0,wire_length_um,290030
 spurix_cls-a0,bench_latency_cycles,19
 spurix_cls-a0,bench_lookups_per_cycle,4
-spurix_cls-a0,cell_area_um2,3461.58
-spurix_cls-a0,core_area_um2,265358
-spurix_cls-a0,die_area_um2,265873
+spurix_cls-a0,cell_area_um2,3329.17
+spurix_cls-a0,core_area_um2,254207
+spurix_cls-a0,die_area_um2,254704
 spurix_cls-a0,excepted_endpoints,546
 spurix_cls-a0,exceptions,18
-spurix_cls-a0,hold_slack_ns,0.006667
+spurix_cls-a0,hold_slack_ns,0.001708
 spurix_cls-a0,max_delays_ns,0.941
 spurix_cls-a0,period_ns,0.941
-spurix_cls-a0,power_mw,336.075
-spurix_cls-a0,setup_slack_ns,0.005369
-spurix_cls-a0,synth_cells,18051
-spurix_cls-a0,timed_endpoints,14816
-spurix_cls-a0,wire_length_um,629335
+spurix_cls-a0,power_mw,334.992
+spurix_cls-a0,setup_slack_ns,-0.085087
+spurix_cls-a0,synth_cells,14640
+spurix_cls-a0,timed_endpoints,14870
+spurix_cls-a0,wire_length_um,609468

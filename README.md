@@ -24,13 +24,13 @@ behaviour in `doc/interface.rst`, the review findings in
 The design is being closed again at the outline that the utilization
 targets give: the slice is now 110.7 um wide (116.1 um before) and the top
 736.1 um. Both slices are signed off on this outline. The tops of both
-revisions are routed in detail and their clock balance trimmed on the
-routed wires; their repair, GDS and sign-off were not run yet. The last
-full sign-off of the top (run 53) was made on the earlier, wider outline.
+revisions are repaired to GDS and were run through sign-off, which fails
+at both (runs 77 and 78, below); the last top that signed off (run 53) was
+made on the earlier, wider outline.
 
 Figures below come from the flow of commit `719d4b1` (slices, rebuilt from
-their grid stage onward) and `25721cc` (the tops, rebuilt from global
-placement onward on those slices):
+their grid stage onward) and `fece1f1` (the tops, rebuilt from global
+placement onward on those slices and repaired to GDS):
 
 - **A0 slice** (run 69, sign-off run 71, `runs/cls_slice-a0-signoff.txt`):
   SIGNOFF PASS. Setup +1.0 ps at SS, hold +3.2 ps at FF, port skew 16.8 ps
@@ -44,18 +44,21 @@ placement onward on those slices):
   port skew 12.1 ps, worst drop 0.90% (1.031% before rows off the grid were
   blocked). Utilization 51.1% against 53% (pending: the strip of one
   twentieth leaves too little core).
-- **A0 top** (run 73): placed, tree, global route (setup -0.1 ps, hold
-  -56.2 ps at one key register behind a gate, on global routes) and
-  detailed route with 21 router markers. The routed clock trim took the
-  slice copies from +20.0 to +70.8 ps (SS) and +15.0 to +33.7 ps (FF)
-  against the top's port registers to -8.2 to -1.8 ps and -5.9 to +5.3 ps
-  (34 swaps). Repair, GDS and sign-off were not run.
-- **B0 top** (run 74): placed, tree, global route (setup +0.2 ps, hold
-  -11.7 ps on global routes) and detailed route with 10 router markers.
-  The routed clock trim took the slice copies from -23.0 to -6.1 ps (SS)
-  and -23.2 to -14.2 ps (FF) against the top's port registers to +2.4 to
-  +8.7 ps and -10.2 to -2.1 ps (35 swaps in two rounds). Repair, GDS and
-  sign-off were not run.
+- **A0 top** (runs 73 and 75, sign-off run 77,
+  `runs/spurix_cls-a0-signoff.txt`): SIGNOFF FAIL. Setup -85.1 ps at SS on
+  50 endpoints of key port 0, made by the hold stage's buffers on an input
+  net that also feeds them; one VSS short and one spacing marker left by
+  the router; the slice abstract that the top was placed with differs from
+  the routed slice's; port skew 61.2 ps on three registers of one key-port
+  entry (limit 47.05 ps); clock slew 69.0 ps at TT below the key ports'
+  entry gates (limit 60 ps). The clock balance holds after repair: every
+  slice copy within 7.3 ps of the top at SS and FF (`make clock-balance`).
+  Causes and fixes: `runs/top_repair.rst`.
+- **B0 top** (runs 74 and 76, sign-off run 78): SIGNOFF FAIL on the same
+  checks: setup -110.5 ps at SS (51 endpoints, the same mechanism at
+  `key_data[118]`), one VSS short, the slice abstract, port skew 103.3 ps
+  on five registers of key port 0 and clock slew 94.0 ps at TT. Clock
+  balance within 16.1 ps at SS and FF.
 
 Figures name their runs; `runs/runs.rst` lists every run and
 `runs/signoff.csv` the recorded sign-off figures.
@@ -67,15 +70,15 @@ Figures name their runs; `runs/runs.rst` lists every run and
 | Die area, slice A0 | <= 22,150 um2 | 22,140 um2 | signoff goals, run 71 |
 | Clock port skew at SS, slice A0 / B0 | <= 47.05 ps | 16.8 ps / 12.1 ps | signoff clocks, runs 71, 72 |
 | Static IR drop, slice A0 / B0 | <= 1.0% | 0.43% / 0.90% | signoff ir, runs 71, 72 |
-| Setup at SS, top A0 / B0 | WNS >= 0 | -0.1 ps / +0.2 ps on global routes (sign-off not run) | runs 73, 74 |
+| Setup at SS, top A0 / B0 | WNS >= 0 | -85.1 ps / -110.5 ps (SIGNOFF FAIL; hold buffers on shared input nets) | signoff slack, runs 77, 78 |
 | Lookups per cycle, four ports to four slices | >= 3.99 | 4.000 | bench `workload` |
 | Key-to-result latency | <= 22 cycles | 19 | bench `workload` |
 | Slice utilization A0 / B0 | 46% / 53% | 45.1% / 51.1% (both pending) | `make check-own`, runs 69, 70 |
 | SLVT share, slice A0 / slice B0 | <= 25% | 21.0% / 21.0% | `make check-own`, runs 69, 70 |
 | Channels between slices | <= 12 um | 11.988 um (floorplan of run 63) | run 63 |
-| Clock balance, top to each slice copy, SS and FF | within 30 ps | routed and trimmed, before repair: A0 -8.2 to +5.3 ps, B0 -10.2 to +9.9 ps (`make top-route-trim`; the check on signed-off tops not run) | runs 73, 74 |
+| Clock balance, top to each slice copy, SS and FF | within 30 ps | A0 -7.3 to +5.8 ps, B0 -16.1 to +5.1 ps, on the repaired tops | `make clock-balance`, runs 77, 78 |
 | Clock gates in the top | the specification asks for clock gating | 27 ICGs, 1,378 of 2,884 flops | runs 63, 64 |
-| Flat timing | WNS >= 0 | not run on the new outline (last: setup -47.3 ps at SS, runs 46 and 53) | pending |
+| Flat timing | WNS >= 0 | A0: func SS setup -85.1 ps, FF hold -3.7 ps (func) and -1.0 ps (shift); B0: func SS setup -110.5 ps, FF hold -0.05 ps (func and shift); shift SS passes in both | `make flat-timing`, runs 77, 78 (pending) |
 | Cells, slice / top | estimate 25,000 / 14,000 | 25,812 / 14,646 at synthesis | runs 28, 63 |
 | Bench coverage, lines / branches | >= 90% | 100% / 100% | signoff coverage, runs 71, 72 |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 | signoff mutants, run 71 |
@@ -90,23 +93,29 @@ scan shift simulation, the slice views' input slew limit (120 ps,
 pins, slack on extracted wires in the final stage, the repeater search by
 function in the skew stage, the marker move derived from the marker in
 the DRC stage, the own clock-balance check (`make clock-balance`), the
-clock trim on the routed wires (`make top-route-trim`), and the hand-off
-views' make targets (`make handoff`, not yet run on final tops).
+clock trim on the routed wires (`make top-route-trim`), the clock balance
+of both repaired tops (within 7.3 ps in A0 and 16.1 ps in B0, runs 77 and
+78), and the hand-off views' make targets (`make handoff`, not yet run on
+final tops; the top's Liberty views now leave out the clock tree path arcs
+and carry the clock latency beside them).
 
 Open, with their causes in `signoff/pending`, `runs/` and the design
 review (section 1.1): the slices' utilization (A0 45.1% after its cell
 area fell by 96 um2, B0 51.1% against 53% with a strip of one twentieth,
-specification section 7.1); the tops of both revisions after detailed
-route (repair, A0's hold miss of 56.2 ps left at global route, GDS and
-sign-off); flat
-timing; the clock balance after the tops' repair stages, which can move
-it; the clock's corner split, since no delay element falls as little from
-SS to FF as the gap does (specification, section 9); on-chip
+specification section 7.1); sign-off of both tops, which fails on setup
+(the hold stage's buffers on shared input nets), one router short, the
+slice abstract (mended in commit `47cabe1`, which needs the tops rebuilt
+from their floorplan), port skew below one key-port entry gate and clock
+slew below the entry gates (`runs/top_repair.rst`); flat timing, which
+fails on the same setup paths and on hold across the boundary by up to
+3.7 ps at FF; the clock's corner split, since no delay element falls as
+little from SS to FF as the gap does (specification, section 9); on-chip
 variation on the uncommon clock path between the levels (review finding
-R23); the cell area that grows after synthesis, mostly hold buffers on
-shift paths (`runs/slice_outline.rst`, section 4), which was not reduced;
-the top's hand-off Liberty, which keeps the timing model's clock tree path
-arcs that OpenSTA adds to the clock latency; and release 1.0.
+R23), which the port budgets pay in full because OpenSTA takes no clock
+reconvergence pessimism off a reference pin's clock path (62.5 ps at FF
+on the A0 top); the cell area that grows after synthesis, mostly hold
+buffers on shift paths (`runs/slice_outline.rst`, section 4), which was not
+reduced; and release 1.0.
 
 ### RTL freeze
 
