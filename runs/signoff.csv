@@ -44,3 +44,18 @@ spurix_cls-a0,setup_slack_ns,-0.085087
 spurix_cls-a0,synth_cells,14640
 spurix_cls-a0,timed_endpoints,14870
 spurix_cls-a0,wire_length_um,609468
+spurix_cls-b0,bench_latency_cycles,19
+spurix_cls-b0,bench_lookups_per_cycle,4
+spurix_cls-b0,cell_area_um2,3325.26
+spurix_cls-b0,core_area_um2,246853
+spurix_cls-b0,die_area_um2,247343
+spurix_cls-b0,excepted_endpoints,546
+spurix_cls-b0,exceptions,18
+spurix_cls-b0,hold_slack_ns,0.002892
+spurix_cls-b0,max_delays_ns,0.941
+spurix_cls-b0,period_ns,0.941
+spurix_cls-b0,power_mw,334.111
+spurix_cls-b0,setup_slack_ns,-0.110478
+spurix_cls-b0,synth_cells,14640
+spurix_cls-b0,timed_endpoints,14870
+spurix_cls-b0,wire_length_um,617269

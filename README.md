@@ -54,7 +54,8 @@ placement onward on those slices and repaired to GDS):
   entry gates (limit 60 ps). The clock balance holds after repair: every
   slice copy within 7.3 ps of the top at SS and FF (`make clock-balance`).
   Causes and fixes: `runs/top_repair.rst`.
-- **B0 top** (runs 74 and 76, sign-off run 78): SIGNOFF FAIL on the same
+- **B0 top** (runs 74 and 76, sign-off run 78,
+  `runs/spurix_cls-b0-signoff.txt`): SIGNOFF FAIL on the same
   checks: setup -110.5 ps at SS (51 endpoints, the same mechanism at
   `key_data[118]`), one VSS short, the slice abstract, port skew 103.3 ps
   on five registers of key port 0 and clock slew 94.0 ps at TT. Clock
