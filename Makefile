@@ -313,7 +313,7 @@ test-flow-check: slice-dplace
 .PHONY: top-synth top-synth-timing top-floorplan top-scan top-pdn top-gplace top-stitch \
         top-resize top-dplace top-report top-place top-cts top-trim top-grt top-route \
         top-route-spef top-route-trim top-eco top-eco-spef top-setup top-drc-fix top-drc-fix-spef top-skew \
-        top-skew-spef top-skew-setup top-skew-setup-spef top-hold-guard top-hold top-final top-gds top-picture top-power-sources
+        top-skew-spef top-skew-setup top-skew-setup-spef top-hold-guard top-hold top-hold-spef top-hold-setup top-final top-gds top-picture top-power-sources
 
 # Stages run on four threads and the detailed routes and repair on eight. A
 # thread count changes the result, so each is fixed.
@@ -685,10 +685,36 @@ top-hold: top-hold-guard
 	        THREADS=$(TOP_ROUTE_THREADS) \
 	    flow/eco.sh $(TOP_LOGS)/hold.log flow/common/hold_eco.tcl
 
-top-final: top-hold top-final-views
+# Setup is repaired once more at SS alone, on the hold stage's extraction.
+# On A0 (flow of 341b30d) the final top read setup -21.7 ps at SS at
+# g_port[0].u_key_port/head_table[11], where the skew-setup stage's
+# extraction had read +6.6 ps: the hold repair put a buffer (BUFx2, 39.6 ps
+# at SS) on the key_data[117] net ahead of an earlier hold buffer that feeds
+# the port's head and table logic. Its guard holds each endpoint's worst path
+# alone, and this path was not the worst at FF. The repair's legalization
+# also moved 522 placed cells along the leg's west edge, whose nets were
+# routed again, and its router ended at 30 markers. This stage's router takes
+# those markers up with the nets that it touches.
+top-hold-spef: top-hold
+	$(STAGE) $(TOP_BUILD)/hold_spef.stamp $(TOP_BUILD)/hold.spef \
+	    $(TOP_BUILD)/hold.odb flow/common/extract.tcl flow/common/parasitics.tcl $(KIT_TCL) -- \
+	    env INPUT=$(TOP_BUILD)/hold.odb OUTPUT=$(TOP_BUILD)/hold.spef \
+	    $(OPENROAD) $(TOP_LOGS)/hold_spef.log flow/common/extract.tcl
+
+top-hold-setup: top-hold-spef top-final-views
+	$(STAGE) $(TOP_BUILD)/hold_setup.stamp $(TOP_BUILD)/hold_setup.odb \
+	    $(TOP_BUILD)/hold.odb $(TOP_BUILD)/hold.spef flow/common/setup_eco.tcl \
+	    flow/spurix_cls/load_corner.tcl flow/common/eco_reroute.tcl flow/common/parasitics.tcl \
+	    $(KIT_TCL) $(TOP_SDC) $(TOP_SLICE_VIEWS) -- \
+	    env INPUT=$(TOP_BUILD)/hold.odb SPEF=$(TOP_BUILD)/hold.spef OUTPUT=$(TOP_BUILD)/hold_setup.odb \
+	        $(TOP_SLICE_ENV) LOAD=flow/spurix_cls/load_corner.tcl CORNER=ss SDC=$(TOP_SDC) \
+	        ECO_SETUP_MARGIN=5 ROUTE_END_ITER=8 THREADS=$(TOP_ROUTE_THREADS) \
+	    flow/eco.sh $(TOP_LOGS)/hold_setup.log flow/common/setup_eco.tcl
+
+top-final: top-hold-setup top-final-views
 	$(STAGE) $(TOP_BUILD)/final.stamp $(TOP_BUILD)/final.odb \
-	    $(TOP_BUILD)/hold.odb flow/common/finish.tcl flow/spurix_cls/load_final.tcl $(TOP_FINAL_LOAD) -- \
-	    $(TOP_ROUTED) INPUT=$(TOP_BUILD)/hold.odb OUTPUT=$(TOP_BUILD)/final.odb $(TOP_SLICE_ENV) \
+	    $(TOP_BUILD)/hold_setup.odb flow/common/finish.tcl flow/spurix_cls/load_final.tcl $(TOP_FINAL_LOAD) -- \
+	    $(TOP_ROUTED) INPUT=$(TOP_BUILD)/hold_setup.odb OUTPUT=$(TOP_BUILD)/final.odb $(TOP_SLICE_ENV) \
 	        LOAD=flow/spurix_cls/load_final.tcl \
 	    $(OPENROAD) $(TOP_LOGS)/final.log flow/common/finish.tcl
 

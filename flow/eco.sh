@@ -20,16 +20,30 @@ script=$2
 # A pin already known to need it can be given from the start, which yields
 # what the second attempt would.
 export ECO_RIPUP_PINS=${ECO_RIPUP_PINS:-}
+# The setup repair (setup_eco.tcl) can stop with RSZ-0074 when it cannot
+# build a net's buffer tree from the incremental global route: that net goes
+# to the next attempt in ECO_KEEP_NETS, and the repair leaves it as it is.
+export ECO_KEEP_NETS=${ECO_KEEP_NETS:-}
 for attempt in 1 2 3 4; do
     if flow/openroad.sh "$log" "$script"; then
         exit 0
     fi
     pin=$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' "$log" | tail -1)
-    if [ -z "$pin" ]; then
+    net=$(sed -n "s/.*\[ERROR RSZ-0074\] Failed to build tree from global routes for pin '.*' and net '\(.*\)' at grid.*/\1/p" "$log" | tail -1)
+    if [ -n "$pin" ]; then
+        cp "$log" "$log.attempt$attempt"
+        echo "eco.sh: attempt $attempt stopped on $pin, which the next attempt routes again" >&2
+        ECO_RIPUP_PINS="$ECO_RIPUP_PINS $pin"
+    elif [ -n "$net" ]; then
+        case " $ECO_KEEP_NETS " in
+            *" $net "*) echo "eco.sh: attempt $attempt stopped on net $net again, although it was left out" >&2
+                        exit 1 ;;
+        esac
+        cp "$log" "$log.attempt$attempt"
+        echo "eco.sh: attempt $attempt stopped on net $net, which the next attempt leaves unrepaired" >&2
+        ECO_KEEP_NETS="$ECO_KEEP_NETS $net"
+    else
         exit 1
     fi
-    cp "$log" "$log.attempt$attempt"
-    echo "eco.sh: attempt $attempt stopped on $pin, which the next attempt routes again" >&2
-    ECO_RIPUP_PINS="$ECO_RIPUP_PINS $pin"
 done
 exit 1

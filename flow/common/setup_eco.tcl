@@ -32,11 +32,36 @@ report_setup before
 
 source flow/common/eco_reroute.tcl
 set before [eco_snapshot]
+
+# Nets that an earlier attempt's repair could not rebuffer (flow/eco.sh) are
+# left as they are. On B0's top the repair stopped with RSZ-0074 on net12039:
+# building its buffer tree from the incremental global route, it found a
+# route to one of the two pins in the driver's tile, although the net's
+# guides cover that tile. The net keeps its cells and wires; every other net
+# is repaired as before.
+set kept_nets {}
+if {[info exists ::env(ECO_KEEP_NETS)]} {
+    foreach name [split [string trim $::env(ECO_KEEP_NETS)]] {
+        if {$name eq ""} continue
+        set net [[ord::get_db_block] findNet $name]
+        if {$net eq "NULL"} {
+            set net [[ord::get_db_block] findNet [string map {\\ {}} $name]]
+        }
+        if {$net eq "NULL"} {
+            error "setup_eco: ECO_KEEP_NETS names $name, which the design lacks"
+        }
+        $net setDoNotTouch 1
+        lappend kept_nets $net
+        puts "setup_eco: [$net getName] is left out of the repair"
+    }
+}
+
 global_route -start_incremental
 # Buffer removal is left out: on the top's run 43 it crashed the repair
 # (signal 11 in Resizer::stitchTrees under UnbufferMove).
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
     -skip_buffer_removal
+foreach net $kept_nets { $net setDoNotTouch 0 }
 global_connect
 report_setup "after repair, before routing"
 
