@@ -313,7 +313,7 @@ test-flow-check: slice-dplace
 .PHONY: top-synth top-synth-timing top-floorplan top-scan top-pdn top-gplace top-stitch \
         top-resize top-dplace top-report top-place top-cts top-trim top-grt top-route \
         top-route-spef top-route-trim top-eco top-eco-spef top-setup top-drc-fix top-drc-fix-spef top-skew \
-        top-skew-spef top-skew-setup top-skew-setup-spef top-hold-guard top-hold top-hold-spef top-hold-setup top-final top-gds top-picture top-power-sources
+        top-skew-spef top-skew-setup top-skew-setup-spef top-hold-guard top-hold top-hold-spef top-hold-setup top-hold-drc-fix top-final top-gds top-picture top-power-sources
 
 # Stages run on four threads and the detailed routes and repair on eight. A
 # thread count changes the result, so each is fixed.
@@ -711,10 +711,24 @@ top-hold-setup: top-hold-spef top-final-views
 	        ECO_SETUP_MARGIN=5 ROUTE_END_ITER=8 THREADS=$(TOP_ROUTE_THREADS) \
 	    flow/eco.sh $(TOP_LOGS)/hold_setup.log flow/common/setup_eco.tcl
 
-top-final: top-hold-setup top-final-views
+# The markers that the last setup repair's router left are routed again as in
+# the DRC stage (flow/drc_fix.sh, which passes the database on unchanged when
+# the report lists none). On A0 that router left four M3 shorts to the rails
+# along the leg's west edge, where the hold repair had moved cells, and one
+# M5 spacing marker at the slice bar's edge.
+top-hold-drc-fix: top-hold-setup
+	$(STAGE) $(TOP_BUILD)/hold_drc_fix.stamp $(TOP_BUILD)/hold_drc_fix.odb \
+	    $(TOP_BUILD)/hold_setup.odb $(TOP_BUILD)/reports/hold_setup_drc.rpt flow/common/drc_fix.tcl \
+	    flow/drc_fix.sh $(TOP_FINAL_LOAD) -- \
+	    $(TOP_ROUTED) INPUT=$(TOP_BUILD)/hold_setup.odb OUTPUT=$(TOP_BUILD)/hold_drc_fix.odb $(TOP_SLICE_ENV) \
+	        LOAD=flow/spurix_cls/load.tcl DRC_REPORT=$(TOP_BUILD)/reports/hold_setup_drc.rpt \
+	        DRC_FIX_REACH=0.6 THREADS=$(TOP_ROUTE_THREADS) ROUTE_END_ITER=8 \
+	    flow/drc_fix.sh $(TOP_LOGS)/hold_drc_fix.log
+
+top-final: top-hold-drc-fix top-final-views
 	$(STAGE) $(TOP_BUILD)/final.stamp $(TOP_BUILD)/final.odb \
-	    $(TOP_BUILD)/hold_setup.odb flow/common/finish.tcl flow/spurix_cls/load_final.tcl $(TOP_FINAL_LOAD) -- \
-	    $(TOP_ROUTED) INPUT=$(TOP_BUILD)/hold_setup.odb OUTPUT=$(TOP_BUILD)/final.odb $(TOP_SLICE_ENV) \
+	    $(TOP_BUILD)/hold_drc_fix.odb flow/common/finish.tcl flow/spurix_cls/load_final.tcl $(TOP_FINAL_LOAD) -- \
+	    $(TOP_ROUTED) INPUT=$(TOP_BUILD)/hold_drc_fix.odb OUTPUT=$(TOP_BUILD)/final.odb $(TOP_SLICE_ENV) \
 	        LOAD=flow/spurix_cls/load_final.tcl \
 	    $(OPENROAD) $(TOP_LOGS)/final.log flow/common/finish.tcl
 
