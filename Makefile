@@ -313,7 +313,7 @@ test-flow-check: slice-dplace
 .PHONY: top-synth top-synth-timing top-floorplan top-scan top-pdn top-gplace top-stitch \
         top-resize top-dplace top-report top-place top-cts top-trim top-grt top-route \
         top-route-spef top-route-trim top-eco top-eco-spef top-setup top-drc-fix top-drc-fix-spef top-skew \
-        top-skew-spef top-skew-setup top-skew-setup-spef top-hold-guard top-hold top-hold-spef top-hold-setup top-hold-drc-fix top-final top-gds top-picture top-power-sources
+        top-skew-spef top-skew-setup top-skew-setup-spef top-hold-guard top-hold top-hold-spef top-hold-setup top-hold-drc-fix top-hold-drc-fix-spef top-vt top-final top-gds top-picture top-power-sources
 
 # Stages run on four threads and the detailed routes and repair on eight. A
 # thread count changes the result, so each is fixed.
@@ -692,7 +692,7 @@ top-hold: top-hold-guard
 # at SS) on the key_data[117] net ahead of an earlier hold buffer that feeds
 # the port's head and table logic. Its guard holds each endpoint's worst path
 # alone, and this path was not the worst at FF. The repair's legalization
-# also moved 522 placed cells along the leg's west edge, whose nets were
+# also moved 522 placed cells along the leg's east edge, whose nets were
 # routed again, and its router ended at 30 markers. This stage's router takes
 # those markers up with the nets that it touches.
 top-hold-spef: top-hold
@@ -714,21 +714,44 @@ top-hold-setup: top-hold-spef top-final-views
 # The markers that the last setup repair's router left are routed again as in
 # the DRC stage (flow/drc_fix.sh, which passes the database on unchanged when
 # the report lists none). On A0 that router left four M3 shorts to the rails
-# along the leg's west edge, where the hold repair had moved cells, and one
-# M5 spacing marker at the slice bar's edge.
+# along the leg's east edge, where the hold repair had moved cells, and one
+# M5 spacing marker at the notch's corner. Routed again with no cell moved,
+# since each pin cleared its marker, three came back; so a marker against a
+# supply here moves the pins out of the supply's strap column
+# (DRC_FIX_POWER_COLUMN, flow/common/drc_fix.tcl).
 top-hold-drc-fix: top-hold-setup
 	$(STAGE) $(TOP_BUILD)/hold_drc_fix.stamp $(TOP_BUILD)/hold_drc_fix.odb \
 	    $(TOP_BUILD)/hold_setup.odb $(TOP_BUILD)/reports/hold_setup_drc.rpt flow/common/drc_fix.tcl \
 	    flow/drc_fix.sh $(TOP_FINAL_LOAD) -- \
 	    $(TOP_ROUTED) INPUT=$(TOP_BUILD)/hold_setup.odb OUTPUT=$(TOP_BUILD)/hold_drc_fix.odb $(TOP_SLICE_ENV) \
 	        LOAD=flow/spurix_cls/load.tcl DRC_REPORT=$(TOP_BUILD)/reports/hold_setup_drc.rpt \
-	        DRC_FIX_REACH=0.6 THREADS=$(TOP_ROUTE_THREADS) ROUTE_END_ITER=8 \
+	        DRC_FIX_REACH=0.6 DRC_FIX_POWER_COLUMN=1 THREADS=$(TOP_ROUTE_THREADS) ROUTE_END_ITER=8 \
 	    flow/drc_fix.sh $(TOP_LOGS)/hold_drc_fix.log
 
-top-final: top-hold-drc-fix top-final-views
+# The last setup misses are repaired by threshold-voltage swaps alone, at SS
+# on the extraction of the DRC stage's database, so that no wire changes
+# (flow/common/vt_swap.tcl): on A0 that stage's router left
+# g_port[0].u_key_port/key_ready at -1.3 ps, and one swap in a scratch
+# folder took it to +5.2 ps with every wire kept.
+top-hold-drc-fix-spef: top-hold-drc-fix
+	$(STAGE) $(TOP_BUILD)/hold_drc_fix_spef.stamp $(TOP_BUILD)/hold_drc_fix.spef \
+	    $(TOP_BUILD)/hold_drc_fix.odb flow/common/extract.tcl flow/common/parasitics.tcl $(KIT_TCL) -- \
+	    env INPUT=$(TOP_BUILD)/hold_drc_fix.odb OUTPUT=$(TOP_BUILD)/hold_drc_fix.spef \
+	    $(OPENROAD) $(TOP_LOGS)/hold_drc_fix_spef.log flow/common/extract.tcl
+
+top-vt: top-hold-drc-fix-spef top-final-views
+	$(STAGE) $(TOP_BUILD)/vt.stamp $(TOP_BUILD)/vt.odb \
+	    $(TOP_BUILD)/hold_drc_fix.odb $(TOP_BUILD)/hold_drc_fix.spef flow/common/vt_swap.tcl \
+	    flow/spurix_cls/load_corner.tcl flow/common/parasitics.tcl $(KIT_TCL) $(TOP_SDC) $(TOP_SLICE_VIEWS) -- \
+	    env INPUT=$(TOP_BUILD)/hold_drc_fix.odb SPEF=$(TOP_BUILD)/hold_drc_fix.spef OUTPUT=$(TOP_BUILD)/vt.odb \
+	        $(TOP_SLICE_ENV) LOAD=flow/spurix_cls/load_corner.tcl CORNER=ss SDC=$(TOP_SDC) \
+	        VT_SETUP_MARGIN=5 THREADS=$(TOP_THREADS) \
+	    $(OPENROAD) $(TOP_LOGS)/vt.log flow/common/vt_swap.tcl
+
+top-final: top-vt top-final-views
 	$(STAGE) $(TOP_BUILD)/final.stamp $(TOP_BUILD)/final.odb \
-	    $(TOP_BUILD)/hold_drc_fix.odb flow/common/finish.tcl flow/spurix_cls/load_final.tcl $(TOP_FINAL_LOAD) -- \
-	    $(TOP_ROUTED) INPUT=$(TOP_BUILD)/hold_drc_fix.odb OUTPUT=$(TOP_BUILD)/final.odb $(TOP_SLICE_ENV) \
+	    $(TOP_BUILD)/vt.odb flow/common/finish.tcl flow/spurix_cls/load_final.tcl $(TOP_FINAL_LOAD) -- \
+	    $(TOP_ROUTED) INPUT=$(TOP_BUILD)/vt.odb OUTPUT=$(TOP_BUILD)/final.odb $(TOP_SLICE_ENV) \
 	        LOAD=flow/spurix_cls/load_final.tcl \
 	    $(OPENROAD) $(TOP_LOGS)/final.log flow/common/finish.tcl
 

@@ -4,7 +4,7 @@
 .. =====================================================================
 
 =======================================================================
-Run record: both levels rebuilt from synthesis (runs 79 to 84)
+Run record: both levels rebuilt from synthesis (runs 79 to 87)
 =======================================================================
 
 1 Runs
@@ -27,6 +27,15 @@ build folder.
   (``make top-gds``), which had not finished when this record was written.
   B0's detailed route was killed by the machine's memory limit in its
   eighth pass (section 3), so run 84 stands at global route.
+- Run 85 (A0): the top's repair stages from the DRC stage to GDS, on run
+  83's database, with the flow of commit ``5ecc3a7``, whose last three
+  stages (a setup repair after the hold stage, its extraction and a DRC
+  stage after it) are new (section 5).
+- Run 86 (A0): its full sign-off run, ``signoff run signoff/spurix_cls.toml
+  -D rev=a0 -j 4 --record`` (section 7).
+- Run 87 (B0): the top from run 84's global route through detailed route
+  and its repair stages, with the same flow (section 6); it had not reached
+  GDS when this record was written.
 
 2 Slices
 ========
@@ -68,15 +77,17 @@ Clock slew after the tree, TT      51.5 ps              45.9 ps
 Trim: clk registers, SS / FF       -5.6 / +13.4 ps      -8.0 / +6.4 ps
 Global route: setup / hold         0.0 / +11.3 ps       -8.1 / +5.3 ps
 Global route overflow              0                    0
-Detailed route markers             47 (45 minutes)      46 after pass 7
-Detailed route peak memory         13.9 GB              28.1 GB (killed)
+Detailed route markers             47 (45 minutes)      9 (61 minutes, run 87)
+Detailed route peak memory         13.9 GB              32.3 GB (run 87)
 =================================  ===================  ===================
 
 A0's router ended its eight passes on guide tiles and peaked at 13.9 GB.
 B0's left 46 markers after its seventh pass, and its eighth, on stubborn
 tiles, grew to 28.1 GB resident beside A0's routed repair (16 GB), when
-the kernel's out-of-memory killer stopped it. A top's detailed route must
-therefore run with no other large session beside it, as planned before.
+the kernel's out-of-memory killer stopped it. In run 87 it ran beside A0's
+DRC stage (14 GB) on a machine with a 24 GB swap file: its pass on stubborn
+tiles peaked at 32.3 GB, 1.4 GB of the two sessions went to swap, and it
+ended at 9 markers. A top's detailed route needs about 33 GB in that pass.
 
 4 Clock on the routed A0 top
 ============================
@@ -110,12 +121,96 @@ with 12 buffers, 611 resized cells and 182 hold buffers, and routed the
 1,096 nets it touched again to 7 markers. On that stage's extraction the
 setup stage read -62.5 ps (TNS -655.7 ps) at SS and repaired it to +5.1 ps
 before its router ran, touching 129 nets, and its router ended at 2
-markers. The stages after it (DRC, skew, setup again, hold, final and GDS)
-had not finished when this record was written.
+markers. Run 85 took it on from there. Slack in ps, setup at SS and hold at
+FF, as each stage read it on the extraction of the stage before, and after
+its repair on its estimate, before its router ran:
 
-B0's detailed route was started again beside A0's repair and stopped
-again when the machine's memory reached 43.5 GB during the repair's pass
-on stubborn tiles, so that the repair could go on.
+======================  =====================  ==================  ========
+Stage                   Read                   After repair        Markers
+======================  =====================  ==================  ========
+DRC                     2 markers              5 cells moved       0
+Skew                    clk port registers     15 leaves split     0
+                        +48.2 ps late
+Setup after skew        -35.2 (TNS -120.7)     +5.0                0
+Hold (625 guarded)      -3.6 (TNS -13.8)       +8.4, 28 buffers    30
+Setup after hold        -21.7 (TNS -27.6)      +5.0                5
+DRC after hold          5 markers              5 nets routed       3
+======================  =====================  ==================  ========
+
+- The skew stage found 3 of the 1,466 clk port registers more than 45 ps
+  after their mean at SS (worst +48.2 ps), moved their branch's buffer, and
+  split the 15 leaves that section 4 names, each giving half its loads to a
+  twin at their centroid. Its router ended at 0 markers.
+- The hold stage's repair legalized the whole top around its 28 buffers
+  and so moved 522 placed cells along the leg's east edge (x 43.8 to
+  49.6 um). The nets of every cell that moved or changed, 877 in all, were
+  routed again, and the router ended its eight passes at 30 markers. The
+  stage's count of wires taken off read 0, as in the setup stages: a
+  session that read the skew-setup database found every net wired after
+  loading, its extraction and the incremental global route's start, so the
+  repair itself takes the wires off the nets that it changes.
+- The final stage then read setup -28.9 ps and hold +7.3 ps, worst of SS
+  and FF together. A session of the SS views alone on its extraction read
+  -21.7 ps at ``g_port[0].u_key_port/head_table[11]``, which the
+  skew-setup stage's extraction had read at +6.6 ps (it was guarded): the
+  hold repair had put a BUFx2 (``hold22312``, 39.6 ps at SS) on the
+  ``key_data[117]`` path ahead of an earlier hold buffer (``hold18051``)
+  that drives the port's head and table logic, 26.6 fF at 216.6 ps of slew.
+  The guard holds each guarded endpoint's worst path at FF, and this path
+  was not the worst there. A setup repair at SS alone after the hold stage
+  (``top-hold-setup``, commit ``70c6f5d``) took it to +5.0 ps before
+  routing; its router left 5 markers. A session of the SS views alone on
+  the final extraction of that database read -1.3 ps at
+  ``g_port[0].u_key_port/key_ready``.
+- Its 5 markers were four M3 shorts to the rails at x 45.7 to 47.0 um and
+  one M5 spacing marker between ``net15068`` and the notch's blockage at
+  (54.432, 110.000) um, at the notch's upper edge, as in sign-off run 77.
+  Each short lies on an M3 pad of a rail's via stack under the leg's M7
+  VSS strap (x 45.628 to 46.172 um), between two hold buffers whose pins
+  sit in the strap's column. A DRC stage after the setup repair
+  (``top-hold-drc-fix``, commit ``5ecc3a7``) found each pin clear of its
+  marker's own box, moved no cell, and routed the five nets again: three
+  markers came back (the M5 marker and two of the shorts). The DRC script
+  now widens a marker against a supply to the supply's upright strap above
+  it, so that the pins leave the column (``DRC_FIX_POWER_COLUMN``, set for
+  the DRC stage after the hold stage); tried on the same database in a
+  scratch folder, it moved 9 cells by 0.2 to 0.4 um (section 5.1).
+- The final stage read setup -10.8 ps and hold +5.8 ps, worst of SS and FF
+  together; sign-off run 86 read this database (section 7).
+
+6 B0 from detailed route
+========================
+
+Run 87 ran B0's stages in the same order as A0's, with the same flow.
+
+- Detailed route: 9 markers in 61 minutes (section 3).
+- Routed clock trim: the first round read the slices' port registers up
+  to 81.2 ps from the top's; the second round's swaps brought that to
+  13.8 ps, which it kept, within the 30 ps that the balance allows.
+- Routed repair: setup -78.4 ps (TNS -4,443.5 ps) and hold -5.7 ps read,
+  +5.0 ps and +5.6 ps on its estimate after 4 slew buffers, 376 resized
+  cells and 11 hold buffers; 679 nets routed again, 3 markers.
+- Setup stage: its first attempt stopped with RSZ-0074 on ``net12039``,
+  where the repair built the net's buffer tree from the incremental global
+  route and found a route to one of the two pins in the driver's tile,
+  although the net's guides cover that tile. The stage now runs again with
+  such a net left out of the repair (``flow/eco.sh``, ``ECO_KEEP_NETS``,
+  commit ``70c6f5d``): the second attempt read -44.2 ps (TNS -386.7 ps),
+  repaired it to +5.1 ps before routing, routed 144 nets and left 3
+  markers.
+- DRC stage: 3 markers, two M3 shorts to VSS under the leg's M7 VSS strap
+  at x 45.8 and 46.1 um and one to VDD in the crossbar at (148.43,
+  131.47) um; one cell moved, 7 nets routed again, and the same 3 markers
+  came back. These are the markers that the widened rule of section 5
+  addresses; it is set for the DRC stage after the hold stage only.
+- Skew stage: 15 of the 1,468 clk port registers more than 45 ps after
+  their mean at SS (worst +66.8 ps); their branch's buffer lost one
+  repeater and moved 32.6 um, and 9 leaves were split. 26 nets routed
+  again, 2 markers.
+- Setup after skew: -33.3 ps (TNS -535.1 ps) read, +5.1 ps before routing.
+
+The hold stage and the stages after it had not run when this record was
+written.
 
 6 Not run
 =========

@@ -75,8 +75,47 @@ global_route -start_incremental
 set nets  {}
 set moved {}
 set kept  {}
+# With DRC_FIX_POWER_COLUMN set, a marker against a supply net is widened in
+# x to the supply's upright wires that overlap it on its own layer or above,
+# the strap over a via stack (the rails below and the straps across span
+# whole rows and are left out). After the top's hold repair, B0's and A0's last
+# markers were M3 shorts between hold buffers under the leg's VSS strap at
+# x 45.6 to 46.2 um, where every rail's via stack puts an M3 pad; the
+# buffers' pins cleared the marker's own box, so no cell moved, and routed
+# again the nets came back with the same shorts. Their pins must leave the
+# column.
+proc power_column {box names layer} {
+    lassign $box x0 y0 x1 y1
+    set block [ord::get_db_block]
+    set level [$layer getRoutingLevel]
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach shape [$swire getWires] {
+                if {[$shape isVia] || [[$shape getTechLayer] getRoutingLevel] < $level} continue
+                if {[$shape getDX] > [$shape getDY]} continue
+                if {[$shape xMin] > $x1 || [$shape xMax] < $x0 ||
+                    [$shape yMin] > $y1 || [$shape yMax] < $y0} continue
+                set x0 [expr {min($x0, [$shape xMin])}]
+                set x1 [expr {max($x1, [$shape xMax])}]
+            }
+        }
+    }
+    return [list $x0 $y0 $x1 $y1]
+}
+
 foreach marker $markers {
     lassign $marker names box layer
+    if {[info exists ::env(DRC_FIX_POWER_COLUMN)] && $::env(DRC_FIX_POWER_COLUMN)} {
+        set widened [power_column $box $names $layer]
+        if {$widened ne $box} {
+            puts [format "drc_fix: marker on %s at %.3f %.3f um widened to x %.3f to %.3f um by its supply's column" \
+                      [$layer getName] [expr {[lindex $box 0] / double($dbu)}] [expr {[lindex $box 1] / double($dbu)}] \
+                      [expr {[lindex $widened 0] / double($dbu)}] [expr {[lindex $widened 2] / double($dbu)}]]
+            set box $widened
+        }
+    }
     lassign $box x0 y0 x1 y1
     set spacing [$layer getSpacing]
     foreach name $names {
