@@ -187,6 +187,12 @@ No.  Level       Rev  Stage reached     WNS (ps)  TNS (ps)  Hold      Overflow  
 83   spurix_cls  a0   detailed route    0.0       0.0       +11.3     0         47     n/a         top_rebuild.rst
 84   spurix_cls  b0   global route      -8.1      -8.1      +5.3      0         n/a    n/a         top_rebuild.rst
                       (route killed)
+85   spurix_cls  a0   final             -10.8     n/a       +5.8      0         3      n/a         top_rebuild.rst
+                      (of run 83)
+86   spurix_cls  a0   sign-off          -1.3      -1.3      +2.5      0         3      n/a         top_rebuild.rst
+                      (run 85 final)
+87   spurix_cls  b0   hold stage        +5.1      0.0       -21.3     n/a       2      n/a         top_rebuild.rst
+                      (stopped)
 ===  ==========  ===  ================  ========  ========  ========  ========  =====  ==========  ==========================
 
 Runs 1 to 4 were made at commit ``119cfa2`` of the flow, run 5 on the flow
@@ -325,3 +331,15 @@ SIGNOFF PASS with the figures of runs 71 and 72. The slack of runs 83 and
 84 is that of the global-route stage, and run 83's DRC column counts its
 detailed router's markers; run 84's detailed route was stopped by the
 machine's memory limit (``runs/top_rebuild.rst``).
+
+Run 85 is the A0 top's repair stages from the DRC stage to GDS on run 83's
+database, with the flow of commit ``5ecc3a7``; its slack is the final
+stage's reading on its own extraction, worst of SS and FF together, and
+its DRC column the markers that the last router left. Run 86 is its full
+sign-off run, SIGNOFF FAIL (setup on one endpoint, two shorts, one spacing
+marker). Run 87 is the B0 top from run 84's global route through detailed
+route and its repair stages, with the same flow, up to its hold stage,
+which stopped when its incremental global route ended with congestion
+(GRT-0116); its setup is the skew-setup stage's reading before routing,
+its hold the hold stage's reading on that stage's extraction at FF, and
+its DRC column the markers of the skew-setup stage's router.

@@ -173,10 +173,34 @@ DRC after hold          5 markers              5 nets routed       3
   markers came back (the M5 marker and two of the shorts). The DRC script
   now widens a marker against a supply to the supply's upright strap above
   it, so that the pins leave the column (``DRC_FIX_POWER_COLUMN``, set for
-  the DRC stage after the hold stage); tried on the same database in a
-  scratch folder, it moved 9 cells by 0.2 to 0.4 um (section 5.1).
+  the DRC stage after the hold stage; section 5.1).
 - The final stage read setup -10.8 ps and hold +5.8 ps, worst of SS and FF
   together; sign-off run 86 read this database (section 7).
+
+5.1 Trials in a scratch folder
+------------------------------
+
+Both trials read the A0 database of the DRC stage after the hold stage,
+which sign-off run 86 also read (as its final database), and wrote
+elsewhere; neither result is in the build.
+
+- The DRC script with the supply-column rule, on that stage's input and
+  its 5 markers: the four shorts were widened to the strap's column
+  (x 45.628 to 46.172 um), and 8 cells moved, 7 of them by 0.22 to
+  0.38 um. The routed trial ran the rule's first version, which also
+  counted the supplies' wires across the row, so the VDD marker was
+  widened to x 0 to 47.5 um and one hold buffer (``hold18459``) moved
+  3.6 um; the committed rule counts upright wires only, widens that marker
+  to x 45.9 to 47.5 um and leaves that buffer in place (its moves were
+  read, not routed). The router ended at 1 marker, the M5 spacing marker
+  at the notch's edge, against 3 for the stage's earlier rule.
+- The threshold-voltage swap stage, on that stage's output and the final
+  stage's extraction, at SS: setup -1.3 ps before; one swap
+  (``g_port[0].u_key_port/_1126_``, OA211x2 from L to SL) and +5.2 ps
+  after, with all 27,275 nets still wired. ``repair_timing -sequence
+  vt_swap`` made the same swap, but the global router's incremental mode
+  that it needs took the wires off the cell's 5 nets, so the stage swaps
+  with odb.
 
 6 B0 from detailed route
 ========================
@@ -209,13 +233,41 @@ Run 87 ran B0's stages in the same order as A0's, with the same flow.
   again, 2 markers.
 - Setup after skew: -33.3 ps (TNS -535.1 ps) read, +5.1 ps before routing.
 
-The hold stage and the stages after it had not run when this record was
-written.
+- Hold stage: 340 endpoints guarded (625 in A0); hold read -21.3 ps
+  (TNS -298.0 ps) at FF, worst at ``g_port[3].u_key_port/credit[5]``,
+  and was repaired to +8.0 ps with 7 buffers, then to +0.9 ps with the
+  guarded endpoints in and 2 more; the repair's legalization moved 85
+  cells. Its incremental global route then ended with congestion
+  (GRT-0116), which stops the stage, before any congestion report was
+  written. Where the congestion lies was not read. The stages after it did
+  not run.
 
-6 Not run
+7 A0 sign-off
+=============
+
+Sign-off run 86 (``signoff run signoff/spurix_cls.toml -D rev=a0 -j 4
+--record``) read run 85's final database: SIGNOFF FAIL, with
+``runs/spurix_cls-a0-signoff.txt`` as its excerpt. Its DRC, levels,
+goals and faults checks had not ended when this record was written; the
+figures below are those of the checks that had.
+
+- Slack: setup -1.3 ps at SS in func, one of 7,247 endpoints
+  (``key_valid[0]`` to ``g_port[0].u_key_port/key_ready``); hold +2.5 ps
+  (SS corner, ``key_data[118]`` to
+  ``g_port[0].u_key_port/g_entry[0].table_onehot[13]``) and +2.9 ps at FF.
+- Routing and lvs: the two M3 shorts to VSS and the M5 spacing marker of
+  section 5.
+- Clocks pass: the port skew and the clock slew, which failed in run 77,
+  are within their limits, so their pending row is gone.
+- Macros pass: the whole-outline slice abstract is read as it should be, so
+  the pending row for both tops is gone.
+
+8 Not run
 =========
 
-B0's detailed route and the repair stages of both tops, their sign-off,
-flat timing, the clock balance check, the scan shift simulation and own
-checks of the tops, and ``make handoff`` on final databases were not run on
-this build.
+B0's repair from its hold stage on, its sign-off, and the A0 top's
+threshold-voltage swap stage and its DRC stage with the supply-column rule
+in the flow were not run on this build.
+Flat timing, the clock balance check, the scan shift simulation and the own
+checks of the A0 top were not run on run 85's database. ``make handoff``
+was started on it; its result is not part of this record.

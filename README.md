@@ -11,7 +11,7 @@ ASAP7 at a 941 ps core clock (1.0627 GHz) at SS, in two revisions, A0 and B0.
 
 ![Routed slice, A0, M3 to M6](runs/cls_slice-a0-routed.png)
 
-![Routed top, A0, with its six slices, repaired to GDS before the ports' mend (run 75)](runs/spurix_cls-a0-routed.png)
+![Routed top, A0, with its six slices, repaired to GDS on the current RTL (run 85)](runs/spurix_cls-a0-routed.png)
 
 ![Routed slice, B0](runs/cls_slice-b0-routed.png)
 
@@ -21,20 +21,21 @@ behaviour in `doc/interface.rst`, the review findings in
 
 ## Status
 
-Both levels of both revisions are being built again from synthesis,
-because the key and update ports' ready mend (RTL freeze list, below)
-changes the top's netlist and the slice abstract that the tops are
-floorplanned with now blocks the slice's whole outline. The slices are
-signed off on this build. The tops are not: A0 has been routed and is in
-its repair stages, B0 has been globally routed, and the last sign-off of
-the tops (runs 77 and 78, SIGNOFF FAIL) was made on the build before the
-mend. The last top that signed off (run 53) was made on the earlier, wider
-outline.
+Both levels of both revisions were built again from synthesis on the
+current RTL, with the ports' ready mend. The slices are signed off on this
+build. The A0 top has been repaired to GDS and signed off once (run 86,
+SIGNOFF FAIL on one setup path by 1.3 ps, two router shorts and one
+spacing marker); the stages that answer those three (a threshold-voltage
+swap stage and a DRC rule for the supply straps' columns) came after it and
+have not yet run in the flow. The B0 top has been routed and is in its
+repair stages. The last top that signed off (run 53) was made on an
+earlier, wider outline.
 
-Figures below come from the flow of commit `de9f4cb` (slices rebuilt from
-synthesis, runs 79 to 82, with the slice stages of `719d4b1`) and, for the
-tops' sign-off, from the flow of `fece1f1` on the build before the mend
-(runs 73 to 78):
+Figures below come from the flow of commit `5ecc3a7` (A0 top's repair,
+run 85, and its sign-off, run 86), of `de9f4cb` (slices rebuilt from
+synthesis, runs 79 to 82, with the slice stages of `719d4b1`; tops to
+detailed route, runs 83 and 84), and, for B0's last sign-off, of `fece1f1`
+on the build before the mend (run 78):
 
 - **A0 slice** (run 79, sign-off run 81, `runs/cls_slice-a0-signoff.txt`):
   SIGNOFF PASS, with the figures of runs 69 and 71, which this build
@@ -45,29 +46,23 @@ tops' sign-off, from the flow of `fece1f1` on the build before the mend
   SIGNOFF PASS, its pins held to A0's layout. Setup +0.9 ps, hold +6.5 ps,
   port skew 12.1 ps, worst drop 0.90%. Utilization 51.1% against 53%
   (pending: the strip of one twentieth leaves too little core).
-- **A0 top** (run 83, `runs/top_rebuild.rst`): global route with no
-  overflow, setup 0.0 ps and hold +11.3 ps on that stage's estimate;
-  detailed route with 47 markers, which the DRC stage is there to clear.
-  The routed clock trim left the slices' port registers up to 32.8 ps from
-  the top's (30 ps allowed), and clock pins below key port 1's entry gates
-  read up to 102.7 ps of slew at SS on the routed wires. Its routed repair
-  took setup from -74.7 ps to -0.2 ps and hold from -32.6 ps to +7.7 ps on
-  its estimate, and left 7 markers; the setup stage then read -62.5 ps on
-  that extraction, repaired it to +5.1 ps before routing and left 2
-  markers. The DRC, skew, hold, final and GDS stages had not finished when
-  this was written.
-- **B0 top** (run 84): global route with no overflow, setup -8.1 ps and
-  hold +5.3 ps on that stage's estimate. Its detailed route was stopped by
-  the machine's memory limit, beside A0's repair.
-- **Tops' last sign-off** (runs 77 and 78, before the mend,
-  `runs/spurix_cls-{a0,b0}-signoff.txt`): SIGNOFF FAIL at both, on setup
-  (-85.1 ps A0, -110.5 ps B0, hold buffers on shared input nets), one
-  router short each, the slice abstract, port skew (61.2 ps A0, 103.3 ps
-  B0, limit 47.05 ps) and clock slew at TT (69.0 ps A0, 94.0 ps B0, limit
-  60 ps). Each stands in `signoff/pending` with its cause
-  (`runs/top_repair.rst`); the fixes made since, which this build is the
-  first to carry, are listed in that record's section 7 and in
-  `runs/top_rebuild.rst`.
+- **A0 top** (runs 83 and 85, sign-off run 86,
+  `runs/spurix_cls-a0-signoff.txt`, `runs/top_rebuild.rst` section 5 and
+  7): SIGNOFF FAIL on slack, lvs and routing, each pending. Setup -1.3 ps
+  at SS on one of 7,247 endpoints (`key_valid[0]` to
+  `g_port[0].u_key_port/key_ready`), hold +2.5 ps; the clock checks (port
+  skew and clock slew) and the slice abstract now pass. The router left
+  two M3 shorts to VSS on the via stacks under the leg's M7 VSS strap and
+  one M5 spacing marker at the notch's upper edge. In a scratch folder on
+  the same database the new DRC rule cleared the two shorts (one marker
+  left, the M5 one), and one threshold-voltage swap took the setup path to
+  +5.2 ps with every wire kept.
+- **B0 top** (run 87, `runs/top_rebuild.rst` section 6): detailed route
+  with 9 markers; the routed clock trim kept the slices' port registers
+  within 13.8 ps of the top's; the routed repair, the setup and DRC stages
+  and the skew stage ran. Its last sign-off (run 78, before the mend)
+  failed on setup (-110.5 ps), one short, port skew (103.3 ps) and clock
+  slew (94.0 ps at TT), each pending with its cause.
 
 Figures name their runs; `runs/runs.rst` lists every run and
 `runs/signoff.csv` the recorded sign-off figures.
@@ -79,7 +74,9 @@ Figures name their runs; `runs/runs.rst` lists every run and
 | Die area, slice A0 | <= 22,150 um2 | 22,140 um2 | signoff goals, run 81 |
 | Clock port skew at SS, slice A0 / B0 | <= 47.05 ps | 16.8 ps / 12.1 ps | signoff clocks, runs 81, 82 |
 | Static IR drop, slice A0 / B0 | <= 1.0% | 0.43% / 0.90% | signoff ir, runs 81, 82 |
-| Setup at SS, top A0 / B0 | WNS >= 0 | -85.1 ps / -110.5 ps (SIGNOFF FAIL; hold buffers on shared input nets), on the build before the ports' mend | signoff slack, runs 77, 78 |
+| Setup at SS, top A0 / B0 | WNS >= 0 | A0 -1.3 ps, one endpoint (SIGNOFF FAIL, pending); B0 -110.5 ps on the build before the ports' mend | signoff slack, runs 86, 78 |
+| Hold, top A0 | >= 0 | +2.5 ps (SS corner), +2.9 ps at FF | signoff slack, run 86 |
+| Clock port skew and clock slew, top A0 | <= 47.05 ps, <= 60 ps at TT | both pass | signoff clocks, run 86 |
 | Lookups per cycle, four ports to four slices | >= 3.99 | 4.000 | bench `workload` |
 | Key-to-result latency | <= 22 cycles | 19 | bench `workload` |
 | Slice utilization A0 / B0 | 46% / 53% | 45.1% / 51.1% (both pending) | `make check-own`, runs 79, 80 |
@@ -102,36 +99,37 @@ sign-off (rebuilt from synthesis and signed off again, runs 79 to 82),
 their scan shift simulation, the slice views' input slew limit (120 ps,
 `max_transition` on every data pin), the hold guard that holds the slices'
 pins, slack on extracted wires in the final stage, the repeater search by
-function in the skew stage, the marker move derived from the marker in the
-DRC stage, the own clock-balance check (`make clock-balance`), the clock
-trim on the routed wires (`make top-route-trim`), and the hand-off views'
-make targets (`make handoff`, with the top's abstract blocked over the L
-alone and shift-mode Liberty views beside the func views, both held by
-`make handoff-check`; tried on the placed tops only, since no final top of
-this build exists yet).
+function in the skew stage, the own clock-balance check (`make
+clock-balance`), the clock trim on the routed wires (`make
+top-route-trim`), the slice abstract as the tops read it, and the A0
+top's clock port skew and clock slew (sign-off run 86, after the skew
+stage's leaf split).
 
 Open, with their causes in `signoff/pending`, `runs/` and the design
-review (section 1.1): sign-off of both tops on the current RTL, whose
-build has reached detailed route in A0 and global route in B0
-(`runs/top_rebuild.rst`); the tops' last sign-off failures (runs 77 and 78:
-setup, one router short, the slice abstract, port skew and clock slew,
-`runs/top_repair.rst`), whose fixes this build is the first to carry, none
-of them yet read on a repaired top; the routed clock trim, which left A0's
-slices 32.8 ps from the top's port registers against 30 ps; clock slew
-below key port 1's entry gates on A0's routed wires, which the skew stage
-now splits (not yet run in the flow); the DRC stage's leftover VSS short,
-whose cause was not found; the slices' utilization (A0 45.1%, B0 51.1%
-against 53% with a strip of one twentieth, specification section 7.1);
-flat timing, which failed on the tops before the mend on the same setup
-paths and on hold across the boundary by up to 3.7 ps at FF; the clock's
-corner split, since no delay element falls as little from SS to FF as the
-gap does (specification, section 9); on-chip variation on the uncommon
-clock path between the levels (review finding R23), which the port budgets
-pay in full because OpenSTA takes no clock reconvergence pessimism off a
-reference pin's clock path (62.5 ps at FF on the A0 top); the cell area
-that grows after synthesis, mostly hold buffers on shift paths
-(`runs/slice_outline.rst`, section 4), which was not reduced; and release
-1.0.
+review (section 1.1): sign-off of both tops on the current RTL. A0 failed
+in run 86 on one setup path (-1.3 ps) and on two router shorts and one
+spacing marker (`runs/top_rebuild.rst`, sections 5 and 7); the stage and
+the rule that answer the setup path and the shorts were tried on its
+database in a scratch folder only, and the M5 marker at the notch's upper
+edge, seen in run 77 too, has no cause found. B0 stopped in its hold stage
+when the incremental global route ended with congestion, which was not
+yet located (section 6). Also open: the routed clock trim, which left A0's
+slices 32.8 ps from the top's port registers against 30 ps (B0 13.8 ps);
+the slices' utilization (A0 45.1%, B0 51.1% against 53% with a strip of
+one twentieth, specification section 7.1); flat timing, the clock balance,
+the scan shift simulation, the own checks and `make handoff` on final
+tops of this build (not yet run on A0's final top); the clock's corner split, since no delay
+element falls as little from SS to FF as the gap does (specification,
+section 9); on-chip variation on the uncommon clock path between the
+levels (review finding R23), which the port budgets pay in full because
+OpenSTA takes no clock reconvergence pessimism off a reference pin's clock
+path (62.5 ps at FF on the A0 top); the cell area that grows after
+synthesis, mostly hold buffers on shift paths (`runs/slice_outline.rst`,
+section 4), which was not reduced; the hold repair's legalization, which
+moves placed cells around its buffers (522 on A0's top); and release 1.0.
+
+Every change to a layout is a stage of this flow and runs on every build;
+the tree holds no ECO script or metal patch kept apart from it.
 
 ### RTL freeze
 
