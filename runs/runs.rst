@@ -187,9 +187,9 @@ No.  Level       Rev  Stage reached     WNS (ps)  TNS (ps)  Hold      Overflow  
 83   spurix_cls  a0   detailed route    0.0       0.0       +11.3     0         47     n/a         top_rebuild.rst
 84   spurix_cls  b0   global route      -8.1      -8.1      +5.3      0         n/a    n/a         top_rebuild.rst
                       (route killed)
-85   spurix_cls  a0   final             -10.8     n/a       +5.8      0         3      n/a         top_rebuild.rst
+85   spurix_cls  a0   final             -10.8     n/a       +5.8      0         3      3,358 um2   top_rebuild.rst
                       (of run 83)
-86   spurix_cls  a0   sign-off          -1.3      -1.3      +2.5      0         3      n/a         top_rebuild.rst
+86   spurix_cls  a0   sign-off          -1.3      -1.3      +2.5      0         3      3,358 um2   top_rebuild.rst
                       (run 85 final)
 87   spurix_cls  b0   hold stage        +5.1      0.0       -21.3     n/a       2      n/a         top_rebuild.rst
                       (stopped)

@@ -31,19 +31,19 @@ cls_slice-b0,timed_endpoints,20618
 cls_slice-b0,wire_length_um,290030
 spurix_cls-a0,bench_latency_cycles,19
 spurix_cls-a0,bench_lookups_per_cycle,4
-spurix_cls-a0,cell_area_um2,3329.17
+spurix_cls-a0,cell_area_um2,3357.61
 spurix_cls-a0,core_area_um2,254207
 spurix_cls-a0,die_area_um2,254704
 spurix_cls-a0,excepted_endpoints,546
 spurix_cls-a0,exceptions,18
-spurix_cls-a0,hold_slack_ns,0.001708
+spurix_cls-a0,hold_slack_ns,0.002471
 spurix_cls-a0,max_delays_ns,0.941
 spurix_cls-a0,period_ns,0.941
-spurix_cls-a0,power_mw,334.992
-spurix_cls-a0,setup_slack_ns,-0.085087
-spurix_cls-a0,synth_cells,14640
+spurix_cls-a0,power_mw,334.943
+spurix_cls-a0,setup_slack_ns,-0.00129
+spurix_cls-a0,synth_cells,14524
 spurix_cls-a0,timed_endpoints,14870
-spurix_cls-a0,wire_length_um,609468
+spurix_cls-a0,wire_length_um,610618
 spurix_cls-b0,bench_latency_cycles,19
 spurix_cls-b0,bench_lookups_per_cycle,4
 spurix_cls-b0,cell_area_um2,3325.26

@@ -247,9 +247,12 @@ Run 87 ran B0's stages in the same order as A0's, with the same flow.
 
 Sign-off run 86 (``signoff run signoff/spurix_cls.toml -D rev=a0 -j 4
 --record``) read run 85's final database: SIGNOFF FAIL, with
-``runs/spurix_cls-a0-signoff.txt`` as its excerpt. Its DRC, levels,
-goals and faults checks had not ended when this record was written; the
-figures below are those of the checks that had.
+``runs/spurix_cls-a0-signoff.txt`` as its excerpt: 24 checks passed,
+slack, lvs and routing open on their pending rows, and macros and clocks
+failed only because nothing failed under their pending rows any more. The
+run took 6,731 s to its DRC check (which passes), beside the B0 top's
+stages and a CI run. Cell area 3,357.6 um2 (3,329.2 um2 in run 77), power
+334.9 mW.
 
 - Slack: setup -1.3 ps at SS in func, one of 7,247 endpoints
   (``key_valid[0]`` to ``g_port[0].u_key_port/key_ready``); hold +2.5 ps

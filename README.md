@@ -48,7 +48,8 @@ on the build before the mend (run 78):
   (pending: the strip of one twentieth leaves too little core).
 - **A0 top** (runs 83 and 85, sign-off run 86,
   `runs/spurix_cls-a0-signoff.txt`, `runs/top_rebuild.rst` section 5 and
-  7): SIGNOFF FAIL on slack, lvs and routing, each pending. Setup -1.3 ps
+  7): SIGNOFF FAIL on slack, lvs and routing, each pending (24 checks
+  pass, DRC among them). Setup -1.3 ps
   at SS on one of 7,247 endpoints (`key_valid[0]` to
   `g_port[0].u_key_port/key_ready`), hold +2.5 ps; the clock checks (port
   skew and clock slew) and the slice abstract now pass. The router left
