@@ -272,5 +272,9 @@ B0's repair from its hold stage on, its sign-off, and the A0 top's
 threshold-voltage swap stage and its DRC stage with the supply-column rule
 in the flow were not run on this build.
 Flat timing, the clock balance check, the scan shift simulation and the own
-checks of the A0 top were not run on run 85's database. ``make handoff``
-was started on it; its result is not part of this record.
+checks of the A0 top were not run on run 85's database. ``make handoff
+REV=a0`` ran on it (with the flow of commit ``9b828ce`` and record edits
+uncommitted, as its manifest says), and ``make handoff-check REV=a0``
+passed on that hand-off: the top's abstract leaves the notch free and
+states the L, and its shift views carry the scan arcs. B0 has no final
+database, so its hand-off was not made.

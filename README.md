@@ -118,8 +118,9 @@ yet located (section 6). Also open: the routed clock trim, which left A0's
 slices 32.8 ps from the top's port registers against 30 ps (B0 13.8 ps);
 the slices' utilization (A0 45.1%, B0 51.1% against 53% with a strip of
 one twentieth, specification section 7.1); flat timing, the clock balance,
-the scan shift simulation, the own checks and `make handoff` on final
-tops of this build (not yet run on A0's final top); the clock's corner split, since no delay
+the scan shift simulation and the own checks on final tops of this build
+(not yet run on A0's final top), and `make handoff` on B0 (A0's, made from
+run 85's final database, passes `make handoff-check`); the clock's corner split, since no delay
 element falls as little from SS to FF as the gap does (specification,
 section 9); on-chip variation on the uncommon clock path between the
 levels (review finding R23), which the port budgets pay in full because
