@@ -681,7 +681,7 @@ top-hold: top-hold-guard
 	    env INPUT=$(TOP_BUILD)/skew_setup.odb SPEF=$(TOP_BUILD)/skew_setup.spef OUTPUT=$(TOP_BUILD)/hold.odb \
 	        $(TOP_SLICE_ENV) LOAD=flow/spurix_cls/load_corner.tcl CORNER=ff SDC=$(TOP_SDC) \
 	        HOLD_GUARD=$(TOP_BUILD)/hold_guard.txt GUARD_SETUP_SCALE=0.6 \
-	        ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ROUTE_END_ITER=8 \
+	        ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ROUTE_END_ITER=8 ECO_ALLOW_CONGESTION=1 \
 	        THREADS=$(TOP_ROUTE_THREADS) \
 	    flow/eco.sh $(TOP_LOGS)/hold.log flow/common/hold_eco.tcl
 
@@ -718,14 +718,20 @@ top-hold-setup: top-hold-spef top-final-views
 # M5 spacing marker at the notch's corner. Routed again with no cell moved,
 # since each pin cleared its marker, three came back; so a marker against a
 # supply here moves the pins out of the supply's strap column
-# (DRC_FIX_POWER_COLUMN, flow/common/drc_fix.tcl).
+# (DRC_FIX_POWER_COLUMN, flow/common/drc_fix.tcl). The M5 marker, a via's
+# enclosure 0.069 um from the notch's obstruction where wide metal needs
+# 0.072 um, came back on every reroute; a strip of obstruction along the
+# notch's edge keeps its net away while it is routed again
+# (DRC_FIX_OBSTRUCTION_STRIP). Up to three passes run while markers remain
+# (DRC_FIX_PASSES, flow/drc_fix.sh).
 top-hold-drc-fix: top-hold-setup
 	$(STAGE) $(TOP_BUILD)/hold_drc_fix.stamp $(TOP_BUILD)/hold_drc_fix.odb \
 	    $(TOP_BUILD)/hold_setup.odb $(TOP_BUILD)/reports/hold_setup_drc.rpt flow/common/drc_fix.tcl \
 	    flow/drc_fix.sh $(TOP_FINAL_LOAD) -- \
 	    $(TOP_ROUTED) INPUT=$(TOP_BUILD)/hold_setup.odb OUTPUT=$(TOP_BUILD)/hold_drc_fix.odb $(TOP_SLICE_ENV) \
 	        LOAD=flow/spurix_cls/load.tcl DRC_REPORT=$(TOP_BUILD)/reports/hold_setup_drc.rpt \
-	        DRC_FIX_REACH=0.6 DRC_FIX_POWER_COLUMN=1 THREADS=$(TOP_ROUTE_THREADS) ROUTE_END_ITER=8 \
+	        DRC_FIX_REACH=0.6 DRC_FIX_POWER_COLUMN=1 DRC_FIX_OBSTRUCTION_STRIP=1 DRC_FIX_PASSES=3 \
+	        THREADS=$(TOP_ROUTE_THREADS) ROUTE_END_ITER=8 \
 	    flow/drc_fix.sh $(TOP_LOGS)/hold_drc_fix.log
 
 # The last setup misses are repaired by threshold-voltage swaps alone, at SS

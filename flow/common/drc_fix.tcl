@@ -34,14 +34,18 @@ set reach [expr {round($::env(DRC_FIX_REACH) * $dbu)}]
 # Each marker: the signal nets in its sources, its box and its layer.
 set markers {}
 set names   {}
+set obstructed 0
 set input [open $::env(DRC_REPORT)]
 foreach line [split [read $input] \n] {
     if {[string trim $line] eq "" || [regexp {^violation type: } $line]} {
         set names {}
+        set obstructed 0
     } elseif {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
         foreach source [split [string trim $sources]] {
             if {[regexp {^net:(.+)$} $source -> name]} {
                 lappend names $name
+            } elseif {$source eq "obstruction:"} {
+                set obstructed 1
             }
         }
     } elseif {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} \
@@ -51,7 +55,7 @@ foreach line [split [read $input] \n] {
             error "drc_fix: a marker of $::env(DRC_REPORT) is on layer $layer_name, which the technology lacks"
         }
         set box [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }]
-        lappend markers [list $names $box $layer]
+        lappend markers [list $names $box $layer $obstructed]
     } else {
         error "drc_fix: unparsed line in $::env(DRC_REPORT): $line"
     }
@@ -105,8 +109,71 @@ proc power_column {box names layer} {
     return [list $x0 $y0 $x1 $y1]
 }
 
+# With DRC_FIX_OBSTRUCTION_STRIP set, a marker between a net and a block
+# obstruction puts a strip of obstruction on the marker's layer, along the
+# edge of the obstruction that the marker touches, while the nets are routed
+# again; the strips are taken off before the database is written. The strip
+# is two minimum widths deep, so that it takes the layer's wide-metal
+# spacing, and runs along the edge over the net's pins' box widened by
+# DRC_FIX_REACH. On the A0 top, the router put a VIA56 of net15068 on the M6
+# track 0.096 um above the notch, its M5 enclosure 0.069 um from the notch's
+# M5 obstruction, where the spacing table asks 0.072 um of wide metal; routed
+# again from fresh global routes, the net came back with the same marker.
+# With the strip (0.048 um deep on M5), the net's M5 shapes keep 0.120 um
+# from the notch, and the other nets' vias there, on the 0.160 um track,
+# keep their wires.
+proc obstruction_strip {box names layer reach} {
+    lassign $box x0 y0 x1 y1
+    set block [ord::get_db_block]
+    set depth [expr {2 * [$layer getWidth]}]
+    set strips {}
+    foreach obstruction [$block getObstructions] {
+        set obox [$obstruction getBBox]
+        if {[$obox getTechLayer] ne $layer || [$obstruction getInstance] ne "NULL"} continue
+        if {[$obox xMin] > $x1 || [$obox xMax] < $x0 || [$obox yMin] > $y1 || [$obox yMax] < $y0} continue
+        set span {}
+        foreach name $names {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            set term [$net getTermBBox]
+            set span [list [expr {[$term xMin] - $reach}] [expr {[$term yMin] - $reach}] \
+                           [expr {[$term xMax] + $reach}] [expr {[$term yMax] + $reach}]]
+        }
+        if {$span eq {}} continue
+        lassign $span sx0 sy0 sx1 sy1
+        set ox0 [expr {max([$obox xMin], $sx0)}]
+        set ox1 [expr {min([$obox xMax], $sx1)}]
+        set oy0 [expr {max([$obox yMin], $sy0)}]
+        set oy1 [expr {min([$obox yMax], $sy1)}]
+        if {$y0 >= [$obox yMax]} {
+            set strip [list $ox0 [$obox yMax] $ox1 [expr {[$obox yMax] + $depth}]]
+        } elseif {$y1 <= [$obox yMin]} {
+            set strip [list $ox0 [expr {[$obox yMin] - $depth}] $ox1 [$obox yMin]]
+        } elseif {$x0 >= [$obox xMax]} {
+            set strip [list [$obox xMax] $oy0 [expr {[$obox xMax] + $depth}] $oy1]
+        } elseif {$x1 <= [$obox xMin]} {
+            set strip [list [expr {[$obox xMin] - $depth}] $oy0 [$obox xMin] $oy1]
+        } else {
+            error "drc_fix: the marker at [lrange $box 0 1] on [$layer getName] lies inside an obstruction"
+        }
+        lappend strips [odb::dbObstruction_create $block $layer {*}$strip]
+        puts [format "drc_fix: strip of obstruction on %s at x %.3f to %.3f um, y %.3f to %.3f um while routing" \
+                  [$layer getName] {*}[lmap value [list [lindex $strip 0] [lindex $strip 2] [lindex $strip 1] [lindex $strip 3]] \
+                                           { expr {$value / double($::dbu)} }]]
+    }
+    if {![llength $strips]} {
+        puts [format "drc_fix: the marker at %.3f %.3f um on %s meets no obstruction of the block, so it gets no strip" \
+                  [expr {[lindex $box 0] / double($::dbu)}] [expr {[lindex $box 1] / double($::dbu)}] [$layer getName]]
+    }
+    return $strips
+}
+set strips {}
+
 foreach marker $markers {
-    lassign $marker names box layer
+    lassign $marker names box layer obstructed
+    if {$obstructed && [info exists ::env(DRC_FIX_OBSTRUCTION_STRIP)] && $::env(DRC_FIX_OBSTRUCTION_STRIP)} {
+        lappend strips {*}[obstruction_strip $box $names $layer $reach]
+    }
     if {[info exists ::env(DRC_FIX_POWER_COLUMN)] && $::env(DRC_FIX_POWER_COLUMN)} {
         set widened [power_column $box $names $layer]
         if {$widened ne $box} {
@@ -229,4 +296,5 @@ set_thread_count $::env(THREADS)
 detailed_route -output_drc $report_dir/${stage}_drc.rpt -or_seed 1 -verbose 1 \
     -droute_end_iter $::env(ROUTE_END_ITER)
 check_antennas
+foreach strip $strips { odb::dbObstruction_destroy $strip }
 write_db $::env(OUTPUT)

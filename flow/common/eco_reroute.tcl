@@ -5,8 +5,9 @@
 # hold_eco.tcl). A stage notes the database with eco_snapshot before it
 # repairs, opens an incremental global route, repairs, and then calls
 # eco_reroute: new and resized cells are placed, every other cell staying
-# where it was, and only the nets whose pins changed or moved are routed
-# again. Every other wire stays as it was.
+# where it was, and the nets whose pins changed or moved are routed again
+# with those whose wires the repair took off. Every other wire stays as it
+# was.
 
 # Each cell's place and master and each net's pins.
 proc eco_snapshot {} {
@@ -78,7 +79,18 @@ proc eco_reroute {before report_dir} {
         }
     }
     puts "eco: [llength $touched] nets touched, $destroyed wires taken off"
-    global_route -end_incremental -congestion_report_file $report_dir/congestion_$stage.rpt
+    # ECO_ALLOW_CONGESTION=1 lets the incremental global route end with
+    # overflow and leaves the nets to the detailed router, whose markers then
+    # decide. The repair itself can take the wires off many more nets than it
+    # changes: the B0 top's hold repair (flow of 1f0a864) changed 169 nets
+    # but left 811 without wires, 316 of them in the leg at x 40 to 50 um,
+    # y 20 to 30 um, and their global route ended with GRT-0116. The
+    # incremental route writes no congestion report.
+    set allow {}
+    if {[info exists ::env(ECO_ALLOW_CONGESTION)] && $::env(ECO_ALLOW_CONGESTION)} {
+        set allow -allow_congestion
+    }
+    global_route -end_incremental {*}$allow -congestion_report_file $report_dir/congestion_$stage.rpt
 
     # The touched nets are routed. A bound on the router's passes
     # (ROUTE_END_ITER) keeps it from re-checking the whole block for dozens
