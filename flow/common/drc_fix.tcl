@@ -86,8 +86,8 @@ set kept  {}
 # markers were M3 shorts between hold buffers under the leg's VSS strap at
 # x 45.6 to 46.2 um, where every rail's via stack puts an M3 pad; the
 # buffers' pins cleared the marker's own box, so no cell moved, and routed
-# again the nets came back with the same shorts. Their pins must leave the
-# column.
+# again the nets came back with the same shorts. Their cells must leave the
+# column (below).
 proc power_column {box names layer} {
     lassign $box x0 y0 x1 y1
     set block [ord::get_db_block]
@@ -110,56 +110,93 @@ proc power_column {box names layer} {
 }
 
 # With DRC_FIX_OBSTRUCTION_STRIP set, a marker between a net and a block
-# obstruction puts a strip of obstruction on the marker's layer, along the
-# edge of the obstruction that the marker touches, while the nets are routed
-# again; the strips are taken off before the database is written. The strip
-# is two minimum widths deep, so that it takes the layer's wide-metal
-# spacing, and runs along the edge over the net's pins' box widened by
-# DRC_FIX_REACH. On the A0 top, the router put a VIA56 of net15068 on the M6
-# track 0.096 um above the notch, its M5 enclosure 0.069 um from the notch's
-# M5 obstruction, where the spacing table asks 0.072 um of wide metal; routed
-# again from fresh global routes, the net came back with the same marker.
-# With the strip (0.048 um deep on M5), the net's M5 shapes keep 0.120 um
-# from the notch, and the other nets' vias there, on the 0.160 um track,
-# keep their wires.
+# obstruction puts strips of obstruction along the edge of that obstruction
+# that the marker touches, on the marker's layer and every layer above it on
+# which the block has the same obstruction and no supply shape meets the
+# strip, while the nets are routed again; the strips are taken off
+# before the database is written. A layer's strip is two of its minimum
+# widths deep, so that it takes the layer's wide-metal spacing, and runs
+# along the edge over the net's pins' box widened by DRC_FIX_REACH. On the
+# A0 top, the router put a VIA56 of net15068 on the M6 track 0.096 um above
+# the notch, its M5 enclosure 0.069 um from the notch's M5 obstruction,
+# where the spacing table asks 0.072 um of wide metal; routed again from
+# fresh global routes, the net came back with the same marker, and with a
+# strip on M5 alone it came back with the same marker on M7. With the
+# strips, the net's shapes keep twice their layer's width and the wide
+# spacing from the notch (0.120 um on M5); in run 86's layout no other net
+# had a shape that near on M5 to M7, while eight nets run on the first M2
+# and M4 tracks above the notch, which the layers below the marker's keep.
+proc supply_meets {layer rect} {
+    lassign $rect x0 y0 x1 y1
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach shape [$swire getWires] {
+                if {[$shape isVia]} {
+                    set via [$shape getBlockVia]
+                    if {$via eq "NULL"} { set via [$shape getTechVia] }
+                    if {[$via getBottomLayer] ne $layer && [$via getTopLayer] ne $layer} continue
+                } elseif {[$shape getTechLayer] ne $layer} continue
+                if {[$shape xMin] < $x1 && [$shape xMax] > $x0 && [$shape yMin] < $y1 && [$shape yMax] > $y0} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
 proc obstruction_strip {box names layer reach} {
     lassign $box x0 y0 x1 y1
     set block [ord::get_db_block]
-    set depth [expr {2 * [$layer getWidth]}]
+    set span {}
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set term [$net getTermBBox]
+        set span [list [expr {[$term xMin] - $reach}] [expr {[$term yMin] - $reach}] \
+                       [expr {[$term xMax] + $reach}] [expr {[$term yMax] + $reach}]]
+    }
     set strips {}
+    if {$span eq {}} {
+        return $strips
+    }
+    lassign $span sx0 sy0 sx1 sy1
     foreach obstruction [$block getObstructions] {
         set obox [$obstruction getBBox]
         if {[$obox getTechLayer] ne $layer || [$obstruction getInstance] ne "NULL"} continue
         if {[$obox xMin] > $x1 || [$obox xMax] < $x0 || [$obox yMin] > $y1 || [$obox yMax] < $y0} continue
-        set span {}
-        foreach name $names {
-            set net [$block findNet $name]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-            set term [$net getTermBBox]
-            set span [list [expr {[$term xMin] - $reach}] [expr {[$term yMin] - $reach}] \
-                           [expr {[$term xMax] + $reach}] [expr {[$term yMax] + $reach}]]
+        set edge [list [$obox xMin] [$obox yMin] [$obox xMax] [$obox yMax]]
+        foreach twin [$block getObstructions] {
+            set tbox [$twin getBBox]
+            if {[$twin getInstance] ne "NULL" ||
+                [list [$tbox xMin] [$tbox yMin] [$tbox xMax] [$tbox yMax]] ne $edge} continue
+            set tlayer [$tbox getTechLayer]
+            if {[$tlayer getType] ne "ROUTING" || [$tlayer getRoutingLevel] < [$layer getRoutingLevel]} continue
+            set depth [expr {2 * [$tlayer getWidth]}]
+            set ox0 [expr {max([$obox xMin], $sx0)}]
+            set ox1 [expr {min([$obox xMax], $sx1)}]
+            set oy0 [expr {max([$obox yMin], $sy0)}]
+            set oy1 [expr {min([$obox yMax], $sy1)}]
+            if {$y0 >= [$obox yMax]} {
+                set strip [list $ox0 [$obox yMax] $ox1 [expr {[$obox yMax] + $depth}]]
+            } elseif {$y1 <= [$obox yMin]} {
+                set strip [list $ox0 [expr {[$obox yMin] - $depth}] $ox1 [$obox yMin]]
+            } elseif {$x0 >= [$obox xMax]} {
+                set strip [list [$obox xMax] $oy0 [expr {[$obox xMax] + $depth}] $oy1]
+            } elseif {$x1 <= [$obox xMin]} {
+                set strip [list [expr {[$obox xMin] - $depth}] $oy0 [$obox xMin] $oy1]
+            } else {
+                error "drc_fix: the marker at [lrange $box 0 1] on [$layer getName] lies inside an obstruction"
+            }
+            if {[supply_meets $tlayer $strip]} {
+                puts "drc_fix: no strip on [$tlayer getName], where a supply's shape meets it"
+                continue
+            }
+            lappend strips [odb::dbObstruction_create $block $tlayer {*}$strip]
+            puts [format "drc_fix: strip of obstruction on %s at x %.3f to %.3f um, y %.3f to %.3f um while routing" \
+                      [$tlayer getName] {*}[lmap value [list [lindex $strip 0] [lindex $strip 2] [lindex $strip 1] [lindex $strip 3]] \
+                                                { expr {$value / double($::dbu)} }]]
         }
-        if {$span eq {}} continue
-        lassign $span sx0 sy0 sx1 sy1
-        set ox0 [expr {max([$obox xMin], $sx0)}]
-        set ox1 [expr {min([$obox xMax], $sx1)}]
-        set oy0 [expr {max([$obox yMin], $sy0)}]
-        set oy1 [expr {min([$obox yMax], $sy1)}]
-        if {$y0 >= [$obox yMax]} {
-            set strip [list $ox0 [$obox yMax] $ox1 [expr {[$obox yMax] + $depth}]]
-        } elseif {$y1 <= [$obox yMin]} {
-            set strip [list $ox0 [expr {[$obox yMin] - $depth}] $ox1 [$obox yMin]]
-        } elseif {$x0 >= [$obox xMax]} {
-            set strip [list [$obox xMax] $oy0 [expr {[$obox xMax] + $depth}] $oy1]
-        } elseif {$x1 <= [$obox xMin]} {
-            set strip [list [expr {[$obox xMin] - $depth}] $oy0 [$obox xMin] $oy1]
-        } else {
-            error "drc_fix: the marker at [lrange $box 0 1] on [$layer getName] lies inside an obstruction"
-        }
-        lappend strips [odb::dbObstruction_create $block $layer {*}$strip]
-        puts [format "drc_fix: strip of obstruction on %s at x %.3f to %.3f um, y %.3f to %.3f um while routing" \
-                  [$layer getName] {*}[lmap value [list [lindex $strip 0] [lindex $strip 2] [lindex $strip 1] [lindex $strip 3]] \
-                                           { expr {$value / double($::dbu)} }]]
     }
     if {![llength $strips]} {
         puts [format "drc_fix: the marker at %.3f %.3f um on %s meets no obstruction of the block, so it gets no strip" \
@@ -174,9 +211,11 @@ foreach marker $markers {
     if {$obstructed && [info exists ::env(DRC_FIX_OBSTRUCTION_STRIP)] && $::env(DRC_FIX_OBSTRUCTION_STRIP)} {
         lappend strips {*}[obstruction_strip $box $names $layer $reach]
     }
+    set column 0
     if {[info exists ::env(DRC_FIX_POWER_COLUMN)] && $::env(DRC_FIX_POWER_COLUMN)} {
         set widened [power_column $box $names $layer]
         if {$widened ne $box} {
+            set column 1
             puts [format "drc_fix: marker on %s at %.3f %.3f um widened to x %.3f to %.3f um by its supply's column" \
                       [$layer getName] [expr {[lindex $box 0] / double($dbu)}] [expr {[lindex $box 1] / double($dbu)}] \
                       [expr {[lindex $widened 0] / double($dbu)}] [expr {[lindex $widened 2] / double($dbu)}]]
@@ -200,11 +239,15 @@ foreach marker $markers {
             if {[$inst getPlacementStatus] ni {PLACED}} continue
             if {$inst in $moved} continue
 
-            set toward_low [expr {[$pin_box xMin] + [$pin_box xMax] < $x0 + $x1}]
-            set needed [clearance $pin_box $box $spacing $toward_low]
+            # Out of a supply's column the whole cell moves: on A0's top two
+            # buffers whose pins had just left the column kept their net's
+            # short to the column's M3 pads, reached from the tracks beside it.
+            set subject [expr {$column ? [$inst getBBox] : $pin_box}]
+            set toward_low [expr {[$subject xMin] + [$subject xMax] < $x0 + $x1}]
+            set needed [clearance $subject $box $spacing $toward_low]
             if {$needed == 0} {
-                puts [format "drc_fix: %s stays, its pin of %s already clears %s by its spacing" \
-                          [$inst getName] $name [$layer getName]]
+                puts [format "drc_fix: %s stays, its %s of %s already clears %s by its spacing" \
+                          [$inst getName] [expr {$column ? "cell" : "pin"}] $name [$layer getName]]
                 continue
             }
             set site [[$inst getMaster] getSite]
@@ -213,11 +256,11 @@ foreach marker $markers {
 
             lassign [$inst getLocation] ix iy
             $inst setLocation [expr {$ix + $step}] $iy
-            puts [format "drc_fix: %s moved %.3f um, its pin of %s %.3f um clear of the %s marker and spacing" \
-                      [$inst getName] [expr {$step / double($dbu)}] $name \
+            puts [format "drc_fix: %s moved %.3f um, its %s of %s %.3f um clear of the %s marker and spacing" \
+                      [$inst getName] [expr {$step / double($dbu)}] [expr {$column ? "cell" : "pin"}] $name \
                       [expr {abs($step - $needed) / double($dbu)}] [$layer getName]]
             lappend moved $inst
-            lappend kept [list $iterm $box $spacing $toward_low]
+            lappend kept [list $iterm $box $spacing $toward_low $column]
         }
     }
 }
@@ -260,8 +303,9 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
 foreach item $kept {
-    lassign $item iterm box spacing toward_low
-    if {[clearance [$iterm getBBox] $box $spacing $toward_low] != 0} {
+    lassign $item iterm box spacing toward_low column
+    set subject [expr {$column ? [[$iterm getInst] getBBox] : [$iterm getBBox]}]
+    if {[clearance $subject $box $spacing $toward_low] != 0} {
         error "drc_fix: legalization put [[$iterm getInst] getName] back within the marker's spacing"
     }
 }
