@@ -738,7 +738,11 @@ top-hold-drc-fix: top-hold-setup
 # on the extraction of the DRC stage's database, so that no wire changes
 # (flow/common/vt_swap.tcl): on A0 that stage's router left
 # g_port[0].u_key_port/key_ready at -1.3 ps, and one swap in a scratch
-# folder took it to +5.2 ps with every wire kept.
+# folder took it to +5.2 ps with every wire kept. Hold at SS, which sign-off
+# times too, is then repaired by swaps to slower twins (VT_HOLD_MARGIN):
+# after the DRC stage's passes A0 read -1.4 ps at SS from key_data[118]
+# (sign-off run 91), and two swaps of one hold buffer (SL to L to R) took
+# it to +9.8 ps with setup kept at +5.1 ps.
 top-hold-drc-fix-spef: top-hold-drc-fix
 	$(STAGE) $(TOP_BUILD)/hold_drc_fix_spef.stamp $(TOP_BUILD)/hold_drc_fix.spef \
 	    $(TOP_BUILD)/hold_drc_fix.odb flow/common/extract.tcl flow/common/parasitics.tcl $(KIT_TCL) -- \
@@ -751,7 +755,7 @@ top-vt: top-hold-drc-fix-spef top-final-views
 	    flow/spurix_cls/load_corner.tcl flow/common/parasitics.tcl $(KIT_TCL) $(TOP_SDC) $(TOP_SLICE_VIEWS) -- \
 	    env INPUT=$(TOP_BUILD)/hold_drc_fix.odb SPEF=$(TOP_BUILD)/hold_drc_fix.spef OUTPUT=$(TOP_BUILD)/vt.odb \
 	        $(TOP_SLICE_ENV) LOAD=flow/spurix_cls/load_corner.tcl CORNER=ss SDC=$(TOP_SDC) \
-	        VT_SETUP_MARGIN=5 THREADS=$(TOP_THREADS) \
+	        VT_SETUP_MARGIN=5 VT_HOLD_MARGIN=3 THREADS=$(TOP_THREADS) \
 	    $(OPENROAD) $(TOP_LOGS)/vt.log flow/common/vt_swap.tcl
 
 top-final: top-vt top-final-views

@@ -7,8 +7,13 @@
 # DRC stage. A cell swapped for its twin of another threshold voltage keeps
 # its footprint and its pins, so no wire changes. This stage loads the SS
 # views alone (LOAD with CORNER=ss), reads the extraction of its input and
-# repairs setup by such swaps alone; it fails if a net lost its wires. Hold
-# is not timed here: the final stage and sign-off time it at FF.
+# repairs setup by such swaps alone; it fails if a net lost its wires.
+# Sign-off times hold at SS too, and after the last DRC stage's passes A0's
+# top read -1.4 ps there (sign-off run 91, key_data[118] to
+# g_port[0].u_key_port/g_entry[0].table_onehot[13], four SL buffers on the
+# data path); so, with VT_HOLD_MARGIN set, hold at SS is then repaired by
+# swaps the other way (below). Hold at FF is left to the final stage and
+# sign-off.
 
 source $::env(LOAD)
 
@@ -42,10 +47,20 @@ set wired [wired_nets]
 # longest stage delay that has a faster twin (R to L to SL) of the same size
 # and pins. Registers and macros are left alone.
 proc faster_twin {master} {
-    if {![regexp {^(.*)_ASAP7_75t_(R|L)$} [$master getName] -> base vt]} {
+    vt_twin $master 1
+}
+# The twin one threshold voltage faster (step 1) or slower (step -1), of the
+# same size and pins, or "" where there is none.
+proc vt_twin {master step} {
+    set order {R L SL}
+    if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} [$master getName] -> base vt]} {
         return ""
     }
-    set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_[expr {$vt eq "R" ? "L" : "SL"}]]
+    set index [expr {[lsearch $order $vt] + $step}]
+    if {$index < 0 || $index >= [llength $order]} {
+        return ""
+    }
+    set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_[lindex $order $index]]
     if {$twin eq "NULL"} {
         return ""
     }
@@ -112,6 +127,75 @@ foreach endpoint $left {
     puts "vt_swap: $endpoint under the margin, with no cell on its worst path left to swap"
 }
 puts "vt_swap: $swaps cells swapped"
+
+# Hold at this corner, with VT_HOLD_MARGIN set: each endpoint under that
+# margin has the cells of its worst hold path, from its startpoint on, tried
+# in turn for their slower twin (SL to L to R, same size and pins); a swap
+# stays if the endpoint's hold slack rises and the swapped cell's output
+# keeps the setup margin, and is undone otherwise. Registers and macros are
+# left alone.
+proc slower_twin {master} {
+    vt_twin $master -1
+}
+proc hold_slack {endpoint} {
+    set ends [find_timing_paths -path_delay min -to $endpoint -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $ends]} {
+        error "vt_swap: no hold path to $endpoint"
+    }
+    return [get_property [lindex $ends 0] slack]
+}
+set hold_swaps 0
+if {[info exists ::env(VT_HOLD_MARGIN)]} {
+    set hold_margin $::env(VT_HOLD_MARGIN)
+    puts "vt_swap: hold before"
+    report_worst_slack -min -digits 1
+    report_checks -path_delay min -group_path_count 10 -format end -digits 1
+    set hold_left {}
+    foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                     -slack_max $hold_margin -sort_by_slack] {
+        set endpoint [get_full_name [get_property $end endpoint]]
+        set pin [get_property $end endpoint]
+        set cells {}
+        foreach point [get_property $end points] {
+            set point_pin [get_property $point pin]
+            if {[get_property $point_pin direction] ne "output" || [$point_pin instance] eq "NULL"} continue
+            set inst [sta::sta_to_db_inst [$point_pin instance]]
+            if {$inst eq "NULL"} continue
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$master isSequential]} continue
+            lappend cells [list $inst [get_full_name $point_pin]]
+        }
+        foreach cell $cells {
+            lassign $cell inst out
+            set slack [hold_slack $pin]
+            if {$slack >= $hold_margin} break
+            while {[set twin [slower_twin [$inst getMaster]]] ne ""} {
+                set was [$inst getMaster]
+                $inst swapMaster $twin
+                set after [hold_slack $pin]
+                set setup [get_property [get_pins $out] slack_max]
+                if {$after <= $slack || $setup < $margin} {
+                    $inst swapMaster $was
+                    break
+                }
+                puts [format "vt_swap: hold %s %.1f ps: %s %s -> %s, %.1f ps after, setup at its output %.1f ps" \
+                          $endpoint $slack [$inst getName] [$was getName] [$twin getName] $after $setup]
+                set slack $after
+                incr hold_swaps
+                if {$slack >= $hold_margin} break
+            }
+        }
+        if {[hold_slack $pin] < $hold_margin} {
+            lappend hold_left $endpoint
+        }
+    }
+    foreach endpoint $hold_left {
+        puts "vt_swap: $endpoint under the hold margin, with no swap on its worst path left to make"
+    }
+    puts "vt_swap: $hold_swaps swaps for hold"
+    puts "vt_swap: hold after"
+    report_worst_slack -min -digits 1
+}
 if {[wired_nets] != $wired} {
     error "vt_swap: [expr {$wired - [wired_nets]}] nets lost their wires"
 }
