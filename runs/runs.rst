@@ -193,6 +193,24 @@ No.  Level       Rev  Stage reached     WNS (ps)  TNS (ps)  Hold      Overflow  
                       (run 85 final)
 87   spurix_cls  b0   hold stage        +5.1      0.0       -21.3     n/a       2      n/a         top_rebuild.rst
                       (stopped)
+88   spurix_cls  a0   final             -3.6      n/a       +5.8      0         2      n/a         top_rebuild.rst
+                      (of run 85)
+89   spurix_cls  a0   final             -1.9      n/a       +7.2      0         0      n/a         top_rebuild.rst
+                      (of run 85)
+90   spurix_cls  b0   final             -9.1      n/a       +8.1      n/a       0      3,295 um2   top_rebuild.rst
+                      (of run 87)
+91   spurix_cls  a0   sign-off          met       n/a       -1.4      0         0      n/a         top_rebuild.rst
+                      (run 89 final,
+                      stopped)
+92   spurix_cls  b0   sign-off          +5.1      0.0       +1.8      0         0      3,295 um2   top_rebuild.rst
+                      (run 90 final)
+93   spurix_cls  a0   final             -1.9      n/a       +7.2      0         0      3,358 um2   top_rebuild.rst
+                      (of run 89)
+94   spurix_cls  a0   sign-off          met       n/a       met       0         n/a    n/a         top_rebuild.rst
+                      (run 93 final,
+                      stopped)
+95   spurix_cls  a0   sign-off          +5.1      0.0       +4.6      0         0      3,358 um2   top_rebuild.rst
+                      (run 93 final)
 ===  ==========  ===  ================  ========  ========  ========  ========  =====  ==========  ==========================
 
 Runs 1 to 4 were made at commit ``119cfa2`` of the flow, run 5 on the flow
@@ -343,3 +361,16 @@ which stopped when its incremental global route ended with congestion
 (GRT-0116); its setup is the skew-setup stage's reading before routing,
 its hold the hold stage's reading on that stage's extraction at FF, and
 its DRC column the markers of the skew-setup stage's router.
+
+Run 88 is the A0 top's stages from the DRC stage after the hold stage to
+GDS on run 85's database, with the flow of commit ``1f0a864``. Runs 89
+(A0, on run 85's database) and 90 (B0, from the hold stage on run 87's)
+ran with the flow of commit ``c385bb2``, run 93 repeats A0's last stages
+on run 89's DRC database with that of ``2a55b24``; their slack is the final
+stage's reading, worst of SS and FF together, and their DRC column the
+markers that the last router left. Run 90's hold stage let its incremental
+global route end with overflow, so its overflow column is empty. Runs 91
+and 94 were stopped before their DRC checks (run 91's hold column is its
+miss at SS; its setup and run 94's slack met every limit), run 92 is B0's
+full sign-off run (SIGNOFF FAIL on port skew) and run 95 A0's (SIGNOFF
+PASS).

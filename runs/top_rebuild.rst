@@ -4,7 +4,7 @@
 .. =====================================================================
 
 =======================================================================
-Run record: both levels rebuilt from synthesis (runs 79 to 87)
+Run record: both levels rebuilt from synthesis (runs 79 to 92)
 =======================================================================
 
 1 Runs
@@ -34,8 +34,29 @@ build folder.
 - Run 86 (A0): its full sign-off run, ``signoff run signoff/spurix_cls.toml
   -D rev=a0 -j 4 --record`` (section 7).
 - Run 87 (B0): the top from run 84's global route through detailed route
-  and its repair stages, with the same flow (section 6); it had not reached
-  GDS when this record was written.
+  and its repair stages, with the same flow (section 6), up to its hold
+  stage.
+- Run 88 (A0): the top's stages from the DRC stage after the hold stage to
+  GDS, on run 85's database, with the flow of commit ``1f0a864`` (section
+  9).
+- Runs 89 (A0) and 90 (B0): the tops' stages from the DRC stage after the
+  hold stage (A0, on run 85's database) and from the hold stage (B0, on
+  run 87's) to GDS, with the flow of commit ``c385bb2`` (B0's hold stage
+  and setup stage after it with that of ``f9a4796``, whose files those
+  stages read are the same) (section 9).
+- Runs 91 (A0) and 92 (B0): their full sign-off runs, side by side, with
+  ``-j 4 --record`` (section 10). Run 91 was stopped in its DRC check,
+  once its slack check had read a hold miss at SS that the flow then
+  repaired.
+- Run 93 (A0): the threshold-voltage stage, the final stage and GDS again
+  on run 89's DRC database, with the flow of commit ``2a55b24``, whose
+  stage also repairs hold at SS (section 9).
+- Run 94 (A0): its sign-off run, ``-j 8 --record``, stopped once its
+  slack and lvs checks had read nothing failing under their pending rows
+  (section 10).
+- Run 95 (A0): the full sign-off run of the same database, ``-j 10
+  --record``, with the A0 rows that nothing failed under taken out of
+  ``signoff/pending`` (section 10).
 
 2 Slices
 ========
@@ -236,11 +257,11 @@ Run 87 ran B0's stages in the same order as A0's, with the same flow.
 - Hold stage: 340 endpoints guarded (625 in A0); hold read -21.3 ps
   (TNS -298.0 ps) at FF, worst at ``g_port[3].u_key_port/credit[5]``,
   and was repaired to +8.0 ps with 7 buffers, then to +0.9 ps with the
-  guarded endpoints in and 2 more; the repair's legalization moved 85
+  guarded endpoints in and 2 more; the repair's legalization placed 85
   cells. Its incremental global route then ended with congestion
-  (GRT-0116), which stops the stage, before any congestion report was
-  written. Where the congestion lies was not read. The stages after it did
-  not run.
+  (GRT-0116), which stops the stage; the incremental route writes no
+  congestion report. The stages after it did not run; section 9 gives the
+  cause.
 
 7 A0 sign-off
 =============
@@ -265,16 +286,154 @@ stages and a CI run. Cell area 3,357.6 um2 (3,329.2 um2 in run 77), power
 - Macros pass: the whole-outline slice abstract is read as it should be, so
   the pending row for both tops is gone.
 
-8 Not run
-=========
+8 B0's hold stage
+=================
 
-B0's repair from its hold stage on, its sign-off, and the A0 top's
-threshold-voltage swap stage and its DRC stage with the supply-column rule
-in the flow were not run on this build.
-Flat timing, the clock balance check, the scan shift simulation and the own
-checks of the A0 top were not run on run 85's database. ``make handoff
-REV=a0`` ran on it (with the flow of commit ``9b828ce`` and record edits
-uncommitted, as its manifest says), and ``make handoff-check REV=a0``
-passed on that hand-off: the top's abstract leaves the notch free and
-states the L, and its shift views carry the scan arcs. B0 has no final
-database, so its hand-off was not made.
+The hold stage was run again in a scratch folder on the skew-setup
+database, with congestion allowed at the end of its incremental global
+route and the session stopped there. Against the skew-setup database, 85
+cells were new, all buffers named ``hold*`` (the repair's own messages
+count 7 and 2 inserted), no placed cell had moved, and 811 nets had no
+wires, although the stage's count of nets whose pins changed read 169: 316
+of them in the leg at x 40 to 50 um, y 20 to 30 um, and the guides of
+several of those added up to two to four times their half-perimeter. So the repair took
+the wires off many more nets than it changed, and their incremental global
+route overflowed against the wires that stayed. The top's hold stage now
+lets that route end with overflow and leaves the nets to the detailed
+router (``ECO_ALLOW_CONGESTION``, commit ``f9a4796``), whose markers then
+decide; A0's hold stage had routed 877 nets without overflow.
+
+9 Repair to GDS with the new DRC rules
+======================================
+
+Run 88 ran A0's stages from the DRC stage after the hold stage on, with the
+supply-column rule as section 5.1 left it (the pins, not the cells, leave
+the column). The stage moved 8 cells and routed 5 nets again; its router
+ended at 2 markers, the M5 marker at the notch's edge and one M3 short of
+``net16473`` to VSS at (45.652, 30.763) um: ``hold20104`` and
+``hold16493``, both moved until their pins cleared the strap's column,
+still sat partly inside it, and their net's M3 wire crossed the column's
+pad on the track beside the strap's edge. The threshold-voltage swap stage
+read -1.3 ps and took it to +5.2 ps with one swap, and the final stage read
+setup -3.6 ps and hold +5.8 ps, worst of SS and FF together. It was not
+signed off.
+
+A trial of the DRC stage on the M5 marker alone, with a strip of
+obstruction on M5 along the notch's upper edge (commit ``f9a4796``), took
+that marker away in its first pass, and ``net15068`` came back with the
+same marker on M7 (VIA67's enclosure 0.069 um from the notch); that run was
+stopped in its second pass. The rules of commit ``c385bb2`` put the strips
+on the marker's layer and every layer above it, and move whole cells out
+of a supply's column. Runs 89 and 90 ran with them, up to three passes:
+
+=====================  ================================  ================================
+Stage                  A0 (run 89)                       B0 (run 90)
+=====================  ================================  ================================
+Hold stage             as run 85                         -21.3 ps read (340 guarded),
+                                                         +0.9 ps after 9 buffers; 169
+                                                         nets changed, 3 markers
+Setup after hold       as run 85 (5 markers)             -69.0 ps (TNS -441.2 ps) read,
+                                                         +5.2 ps after 48 resized cells
+                                                         (37 VT swaps); 87 nets, 2 markers
+DRC pass 1             5 markers; strips on M5 to M9     2 markers (M3 shorts to VSS in
+                       along x 50.0 to 69.6 um; 8 cells  the leg's column and to VDD in
+                       moved, 25 placed, 51 nets; 3      the crossbar); 4 cells moved, 7
+                       markers (M3 shorts of the nets    placed, 18 nets; 1 marker
+                       of cells that legalization had
+                       pushed into the column)
+DRC pass 2             6 cells moved, 14 placed, 26      2 cells moved, 5 placed, 9
+                       nets; 0 markers                   nets; 0 markers
+Threshold-voltage      -3.6 ps read at SS; 3 swaps in    -12.6 ps (TNS -20.9 ps) read;
+swaps                  two rounds; +5.1 ps               7 swaps; +5.1 ps
+Final, SS and FF       setup -1.9 ps, hold +7.2 ps       setup -9.1 ps, hold +8.1 ps
+together
+=====================  ================================  ================================
+
+Neither run needed its third pass. Sign-off run 91 then read A0's hold at
+-1.4 ps at SS (section 10), which the flow's hold stage, timing FF alone,
+does not see. The threshold-voltage stage of commit ``2a55b24`` repairs
+hold at its own corner as well, by swaps to slower twins that keep the
+setup margin at the swapped cell's output (``VT_HOLD_MARGIN``, 3 ps). In
+run 93 it read the same -1.4 ps at
+``g_port[0].u_key_port/g_entry[0].table_onehot[13]`` from
+``key_data[118]``, whose data path held four SL buffers, and swapped
+``hold18001`` from SL to L (+2.6 ps) and then to R (+9.8 ps), with 33.5 ps
+of setup left at its output; setup stayed +5.1 ps. On B0 the same stage
+read +21.0 ps of hold at SS, swapped nothing, and wrote a database
+identical byte for byte to run 90's, so run 90's final database and
+sign-off run 92 stand for that flow too. The final stage's figure loads SS and
+FF together, which reads setup lower than a session of one corner (run 85
+read -10.8 ps there, and sign-off -1.3 ps); the sign-off runs of section 10
+time each corner alone.
+
+10 Sign-off
+===========
+
+- Run 91 (A0, run 89's final database, ``-j 4 --record``): macros,
+  clocks, lvs and routing clean (the last two failed only on their pending
+  rows, under which nothing failed), setup met; hold missed at SS alone by
+  1.4 ps in func and shift (``key_data[118]`` to
+  ``g_port[0].u_key_port/g_entry[0].table_onehot[13]``), on the row of the
+  earlier setup miss. It was stopped in its DRC check, once the flow
+  answered that miss (section 9), so it recorded nothing.
+- Run 92 (B0, run 90's final database, ``-j 4 --record``, 4,898 s beside
+  run 91 and the hand-offs): SIGNOFF FAIL, with
+  ``runs/spurix_cls-b0-signoff.txt`` as its excerpt. 25 checks passed,
+  DRC among them; routing, lvs and slack failed only on their pending rows
+  from run 78, under which nothing failed, and those rows were removed.
+  Setup +5.1 ps, hold +1.8 ps, cell area 3,295.0 um2, power 333.8 mW.
+  Clocks stays open: port skew 54.7 ps at SS (29 of 1,468 clk port
+  registers over, worst ``g_port[3].u_key_port/credit[0]`` at 1.087 ns
+  against a mean of 1.032 ns) and 49.4 ps at TT (3 over), against
+  47.05 ps; the clock slew passes. The skew stage of run 87 had read 15
+  registers over 45 ps at SS (worst +66.8 ps) and left those below key
+  port 0's entry-0 gate as they were; the tree was not timed again after
+  that stage, and the 29 registers were not traced further.
+- Run 94 (A0, run 93's final database, ``-j 8``): stopped after its slack
+  and lvs checks had failed only on their pending rows; the A0 rows for
+  slack, lvs and routing, under which runs 91 and 94 found nothing failing,
+  were removed.
+- Run 95 (A0, the same database, ``-j 10 --record``, 2,559 s beside B0's
+  checks and a CI run): SIGNOFF PASS, with
+  ``runs/spurix_cls-a0-signoff.txt`` as its excerpt: 29 checks passed.
+  Setup +5.1 ps at SS, hold +4.6 ps, cell area 3,357.6 um2, power
+  334.9 mW, wire length 610,649 um.
+
+On the final databases of runs 90 and 93 and the sign-off runs 92 and 95:
+
+==============================  ==============================  ==============================
+Check                           A0 (runs 93, 95)                B0 (runs 90, 92)
+==============================  ==============================  ==============================
+``make flat-timing``            func SS setup +5.3 ps; func     func SS: setup +5.1, hold
+                                and shift SS hold -2.9 ps       +21.0 ps; func FF: hold -11.0
+                                (slice 0's ``rs_tag[1]`` to     ps (``u_update_front/up_data[4]``
+                                the top's                       to ``g_slice[0].u_slice/
+                                ``received_result[1]``); func   up_data_q[4]``); shift SS
+                                and shift FF hold -2.9 ps       passes; shift FF: hold -1.0 ps
+                                (crossbar to slice 1's          (``u_crossbar/lk_key[176]`` to
+                                ``lk_key_q[69]``)
+                                                                ``g_slice[1].u_slice/
+                                                                lk_key_q[68]``)
+``make clock-balance``          SS worst -25.7 ps (slice 1);    SS worst -12.6 ps (slice 3), FF
+                                FF fails, +32.5 ps (slice 1)    worst +14.9 ps (slice 1), within
+                                against 30 ps                   30 ps
+``make scan-sim``               10 of 10 chains shift           10 of 10 chains shift
+``make check-own``              pass: SLVT 3.4%, channels       pass: SLVT 4.9%, channels
+                                11.988 um, scan inputs, IR      11.988 um, scan inputs, IR split
+                                split (top 1.21%, sum 1.64%)    (top 1.46%, sum 2.36%)
+``make handoff-check``          pass (notch free, L stated,     pass
+                                shift views with scan arcs)
+==============================  ==============================  ==============================
+
+The hand-offs' manifests name the flow commits ``2a55b24`` (A0) and
+``c385bb2`` (B0) with record edits uncommitted.
+
+11 Not run
+==========
+
+B0's port skew was not repaired: that needs its skew stage and every stage
+after it to run again. The flat-timing hold misses at FF were not
+repaired. Run 32 was made with the flow of commit ``30369a6``, on the slice
+of run 28; its cell area is sign-off's figure for the top's own cells. Run
+33 was made with the flow of commit ``e416bd4`` on four threads; its total
+negative slack was not kept.

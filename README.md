@@ -11,7 +11,9 @@ ASAP7 at a 941 ps core clock (1.0627 GHz) at SS, in two revisions, A0 and B0.
 
 ![Routed slice, A0, M3 to M6](runs/cls_slice-a0-routed.png)
 
-![Routed top, A0, with its six slices, repaired to GDS on the current RTL (run 85)](runs/spurix_cls-a0-routed.png)
+![Routed top, A0, with its six slices, signed off (run 93, sign-off run 95)](runs/spurix_cls-a0-routed.png)
+
+![Routed top, B0, with its six slices (run 90, sign-off run 92)](runs/spurix_cls-b0-routed.png)
 
 ![Routed slice, B0](runs/cls_slice-b0-routed.png)
 
@@ -22,20 +24,19 @@ behaviour in `doc/interface.rst`, the review findings in
 ## Status
 
 Both levels of both revisions were built again from synthesis on the
-current RTL, with the ports' ready mend. The slices are signed off on this
-build. The A0 top has been repaired to GDS and signed off once (run 86,
-SIGNOFF FAIL on one setup path by 1.3 ps, two router shorts and one
-spacing marker); the stages that answer those three (a threshold-voltage
-swap stage and a DRC rule for the supply straps' columns) came after it and
-have not yet run in the flow. The B0 top has been routed and is in its
-repair stages. The last top that signed off (run 53) was made on an
-earlier, wider outline.
+current RTL, with the ports' ready mend, repaired to GDS and signed off
+with `--record`: the slices in runs 81 and 82 (SIGNOFF PASS), the A0 top
+in run 95 (SIGNOFF PASS) and the B0 top in run 92 (SIGNOFF FAIL on its
+clocks check alone, whose miss, port skew, is pending; its routing, lvs
+and slack checks failed only on pending rows under which nothing failed any
+more, which were then removed). Hand-offs of both tops were made from their
+final databases (`make handoff`) and pass `make handoff-check`.
 
-Figures below come from the flow of commit `5ecc3a7` (A0 top's repair,
-run 85, and its sign-off, run 86), of `de9f4cb` (slices rebuilt from
-synthesis, runs 79 to 82, with the slice stages of `719d4b1`; tops to
-detailed route, runs 83 and 84), and, for B0's last sign-off, of `fece1f1`
-on the build before the mend (run 78):
+Figures below come from the flow of commit `2a55b24` (A0 top, runs 89 and
+93, its sign-off run 95 and the checks on it), of `c385bb2` (B0 top, run
+90, and its sign-off run 92; the stage that `2a55b24` changed rebuilt B0's
+database byte for byte), and of `de9f4cb` (slices rebuilt from synthesis,
+runs 79 to 82, with the slice stages of `719d4b1`):
 
 - **A0 slice** (run 79, sign-off run 81, `runs/cls_slice-a0-signoff.txt`):
   SIGNOFF PASS, with the figures of runs 69 and 71, which this build
@@ -46,24 +47,23 @@ on the build before the mend (run 78):
   SIGNOFF PASS, its pins held to A0's layout. Setup +0.9 ps, hold +6.5 ps,
   port skew 12.1 ps, worst drop 0.90%. Utilization 51.1% against 53%
   (pending: the strip of one twentieth leaves too little core).
-- **A0 top** (runs 83 and 85, sign-off run 86,
-  `runs/spurix_cls-a0-signoff.txt`, `runs/top_rebuild.rst` section 5 and
-  7): SIGNOFF FAIL on slack, lvs and routing, each pending (24 checks
-  pass, DRC among them). Setup -1.3 ps
-  at SS on one of 7,247 endpoints (`key_valid[0]` to
-  `g_port[0].u_key_port/key_ready`), hold +2.5 ps; the clock checks (port
-  skew and clock slew) and the slice abstract now pass. The router left
-  two M3 shorts to VSS on the via stacks under the leg's M7 VSS strap and
-  one M5 spacing marker at the notch's upper edge. In a scratch folder on
-  the same database the new DRC rule cleared the two shorts (one marker
-  left, the M5 one), and one threshold-voltage swap took the setup path to
-  +5.2 ps with every wire kept.
-- **B0 top** (run 87, `runs/top_rebuild.rst` section 6): detailed route
-  with 9 markers; the routed clock trim kept the slices' port registers
-  within 13.8 ps of the top's; the routed repair, the setup and DRC stages
-  and the skew stage ran. Its last sign-off (run 78, before the mend)
-  failed on setup (-110.5 ps), one short, port skew (103.3 ps) and clock
-  slew (94.0 ps at TT), each pending with its cause.
+- **A0 top** (runs 89 and 93, sign-off run 95,
+  `runs/spurix_cls-a0-signoff.txt`, `runs/top_rebuild.rst` sections 9 and
+  10): SIGNOFF PASS, all 29 checks. Setup +5.1 ps at SS, hold +4.6 ps,
+  port skew and clock slew within their limits, DRC, lvs and routing
+  clean, cell area 3,357.6 um2, power 334.9 mW. Flat timing fails on hold
+  across the slices' boundary (-2.9 ps at SS and FF; pending); the clock
+  balance fails at FF (slice 1's port registers 32.5 ps after the top's,
+  against 30 ps; -25.7 ps at SS); the scan shift simulation (10 of 10
+  chains) and the own checks pass.
+- **B0 top** (run 90, sign-off run 92, `runs/spurix_cls-b0-signoff.txt`,
+  `runs/top_rebuild.rst` sections 8 to 10): setup +5.1 ps at SS, hold
+  +1.8 ps, DRC, lvs and routing clean, cell area 3,295.0 um2, power
+  333.8 mW. Port skew 54.7 ps at SS (29 of 1,468 clk port registers over)
+  and 49.4 ps at TT against 47.05 ps (pending); clock slew passes. Flat
+  timing fails at FF on paths into the slices (hold -11.0 ps in func,
+  -1.0 ps in shift; pending); the clock balance, the scan shift simulation
+  (10 of 10 chains) and the own checks pass.
 
 Figures name their runs; `runs/runs.rst` lists every run and
 `runs/signoff.csv` the recorded sign-off figures.
@@ -75,21 +75,23 @@ Figures name their runs; `runs/runs.rst` lists every run and
 | Die area, slice A0 | <= 22,150 um2 | 22,140 um2 | signoff goals, run 81 |
 | Clock port skew at SS, slice A0 / B0 | <= 47.05 ps | 16.8 ps / 12.1 ps | signoff clocks, runs 81, 82 |
 | Static IR drop, slice A0 / B0 | <= 1.0% | 0.43% / 0.90% | signoff ir, runs 81, 82 |
-| Setup at SS, top A0 / B0 | WNS >= 0 | A0 -1.3 ps, one endpoint (SIGNOFF FAIL, pending); B0 -110.5 ps on the build before the ports' mend | signoff slack, runs 86, 78 |
-| Hold, top A0 | >= 0 | +2.5 ps (SS corner), +2.9 ps at FF | signoff slack, run 86 |
-| Clock port skew and clock slew, top A0 | <= 47.05 ps, <= 60 ps at TT | both pass | signoff clocks, run 86 |
+| Setup at SS, top A0 / B0 | WNS >= 0 | +5.1 ps / +5.1 ps | signoff slack, runs 95, 92 |
+| Hold, top A0 / B0 | >= 0 | +4.6 ps / +1.8 ps | signoff slack, runs 95, 92 |
+| Clock port skew and clock slew, top A0 / B0 | <= 47.05 ps, <= 60 ps at TT | A0 both pass; B0 port skew 54.7 ps at SS (pending), clock slew passes | signoff clocks, runs 95, 92 |
 | Lookups per cycle, four ports to four slices | >= 3.99 | 4.000 | bench `workload` |
 | Key-to-result latency | <= 22 cycles | 19 | bench `workload` |
 | Slice utilization A0 / B0 | 46% / 53% | 45.1% / 51.1% (both pending) | `make check-own`, runs 79, 80 |
 | SLVT share, slice A0 / slice B0 | <= 25% | 21.0% / 21.0% | `make check-own`, runs 79, 80 |
+| SLVT share, top A0 / B0 | <= 25% | 3.4% / 4.9% | `make check-own`, runs 93, 90 |
+| Static IR drop split, top A0 / B0 | top <= 2.0%, slice and top <= 3.0% | top 1.21% / 1.46%, sum 1.64% / 2.36% | `make check-own`, on runs 95, 92 with 81, 82 |
 | Channels between slices | <= 12 um | 11.988 um (floorplan of run 63) | run 63 |
-| Clock balance, top to each slice copy, SS and FF | within 30 ps | A0 -7.3 to +5.8 ps, B0 -16.1 to +5.1 ps, on the repaired tops before the ports' mend | `make clock-balance`, runs 77, 78 |
+| Clock balance, top to each slice copy, SS and FF | within 30 ps | A0 -25.7 ps at SS, +32.5 ps at FF (fails); B0 -12.6 to +14.9 ps | `make clock-balance`, on runs 95, 92 |
 | Clock gates in the top | the specification asks for clock gating | 27 ICGs, 1,378 of 2,884 flops | runs 63, 64 |
-| Flat timing | WNS >= 0 | A0: func SS setup -85.1 ps, FF hold -3.7 ps (func) and -1.0 ps (shift); B0: func SS setup -110.5 ps, FF hold -0.05 ps (func and shift); shift SS passes in both, before the ports' mend | `make flat-timing`, runs 77, 78 (pending) |
+| Flat timing | WNS >= 0 | A0: setup +5.3 ps at SS, hold -2.9 ps (SS and FF, both modes); B0: setup +5.1 ps, hold +21.0 ps at SS, -11.0 ps (func) and -1.0 ps (shift) at FF | `make flat-timing`, on runs 95, 92 (pending) |
 | Cells, slice / top | estimate 25,000 / 14,000 | 25,812 / 14,530 at synthesis | runs 79, 83 |
 | Bench coverage, lines / branches | >= 90% | 100% / 100% | signoff coverage, runs 81, 82 |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 | signoff mutants, run 81 |
-| Scan chains, final slices A0 / B0 | every chain shifts | 10 of 10 / 10 of 10 | `make scan-sim`, runs 79, 80 |
+| Scan chains, final slices A0 / B0, final tops A0 / B0 | every chain shifts | 10 of 10 / 10 of 10, 10 of 10 / 10 of 10 | `make scan-sim`, runs 79, 80, 93, 90 |
 
 Closed: the specification, reference model and testbench (design, bench,
 coverage and mutants pass at both levels, also with the top's clock gates
@@ -102,33 +104,33 @@ their scan shift simulation, the slice views' input slew limit (120 ps,
 pins, slack on extracted wires in the final stage, the repeater search by
 function in the skew stage, the own clock-balance check (`make
 clock-balance`), the clock trim on the routed wires (`make
-top-route-trim`), the slice abstract as the tops read it, and the A0
-top's clock port skew and clock slew (sign-off run 86, after the skew
-stage's leaf split).
+top-route-trim`), the slice abstract as the tops read it, the A0 top's
+sign-off (run 95, SIGNOFF PASS), the B0 top's setup, hold, DRC, lvs and
+routing (run 92), the scan shift simulation and the own checks of both
+final tops, and the tops' hand-offs (`make handoff`, passing `make
+handoff-check`: the abstract leaves the notch free and states the L, and
+the shift views carry the scan arcs).
 
 Open, with their causes in `signoff/pending`, `runs/` and the design
-review (section 1.1): sign-off of both tops on the current RTL. A0 failed
-in run 86 on one setup path (-1.3 ps) and on two router shorts and one
-spacing marker (`runs/top_rebuild.rst`, sections 5 and 7); the stage and
-the rule that answer the setup path and the shorts were tried on its
-database in a scratch folder only, and the M5 marker at the notch's upper
-edge, seen in run 77 too, has no cause found. B0 stopped in its hold stage
-when the incremental global route ended with congestion, which was not
-yet located (section 6). Also open: the routed clock trim, which left A0's
-slices 32.8 ps from the top's port registers against 30 ps (B0 13.8 ps);
-the slices' utilization (A0 45.1%, B0 51.1% against 53% with a strip of
-one twentieth, specification section 7.1); flat timing, the clock balance,
-the scan shift simulation and the own checks on final tops of this build
-(not yet run on A0's final top), and `make handoff` on B0 (A0's, made from
-run 85's final database, passes `make handoff-check`); the clock's corner split, since no delay
+review (section 1.1): the B0 top's port skew (54.7 ps at SS against
+47.05 ps, run 92), which needs its skew stage and every stage after it to
+run again (`runs/top_rebuild.rst`, section 10); flat timing, whose hold
+misses lie on paths across the slices' boundary (A0 -2.9 ps, B0 -11.0 ps
+at FF), beyond the margin that the hold stage gives the slice views; the
+clock balance of A0 at FF (+32.5 ps against 30 ps, pending), left by the routed
+clock trim (32.8 ps on its own reading; B0 passes); the slices'
+utilization (A0 45.1%, B0 51.1% against 53% with a strip of one twentieth,
+specification section 7.1); the clock's corner split, since no delay
 element falls as little from SS to FF as the gap does (specification,
 section 9); on-chip variation on the uncommon clock path between the
 levels (review finding R23), which the port budgets pay in full because
 OpenSTA takes no clock reconvergence pessimism off a reference pin's clock
 path (62.5 ps at FF on the A0 top); the cell area that grows after
 synthesis, mostly hold buffers on shift paths (`runs/slice_outline.rst`,
-section 4), which was not reduced; the hold repair's legalization, which
-moves placed cells around its buffers (522 on A0's top); and release 1.0.
+section 4), which was not reduced; the hold repair's legalization and the
+DRC stage's moves, which shift placed cells around their buffers (522 on
+A0's top in its hold stage); and release 1.0, which waits for the B0 top's
+sign-off.
 
 Every change to a layout is a stage of this flow and runs on every build;
 the tree holds no ECO script or metal patch kept apart from it.
