@@ -217,9 +217,10 @@ R28    The core is 739 rows (199.53 um), not     minor     Section 7.1 takes the
        is 0.054 um wide.                                   one more site breaks the locked 22,150
                                                            um2.
 
-R29    The spine strip carries about 1,060 long  moderate  Open: judged on the top's global route    top global route, run 63
-       horizontal wires on 1,312 M4 and M6                 (overflow) in the next build. The strip   onwards (not yet run)
-       tracks (81%).                                       height is set by the notch and stays.
+R29    The spine strip carries about 1,060 long  moderate  Judged on the top's global route          top global routes, runs 83
+       horizontal wires on 1,312 M4 and M6                 (overflow): both revisions' end with no   and 84 (0 overflow)
+       tracks (81%).                                       overflow. The strip height is set by the
+                                                           notch and stays.
 
 R30    The slice origin at y 146 um is 32 nm     minor     Ring pins are on M4 at two tracks (pin    top floorplan of run 63
        off the top's M4 grid, and the ring                 order files); the slices' y origin stays
