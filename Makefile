@@ -668,9 +668,12 @@ top-hold-guard: top-skew-setup-spef top-final-views
 	        $(TOP_SLICE_ENV) LOAD=flow/spurix_cls/load_corner.tcl CORNER=ss SDC=$(TOP_SDC) GUARD_PS=35 \
 	    $(OPENROAD) $(TOP_LOGS)/hold_guard.log flow/common/setup_guard.tcl
 
-# The hold margin covers the slice views' optimism at the boundary: timed
-# flat, paths into and out of the slices read up to 5.4 ps less hold than
-# with the views (A0, sign-off run 77 against the flat check).
+# The hold margin covers part of the slice views' optimism at the boundary:
+# timed flat, paths into and out of the slices read up to 5.4 ps less hold
+# than with the views on A0 (sign-off run 77 against the flat check), and on
+# B0 (run 90) a path into slice 0 that met with the views missed by 11.0 ps
+# at FF flat. What is left the close stage repairs on the flat netlist
+# (top-close, below).
 TOP_ECO_HOLD_MARGIN ?= 8
 
 top-hold: top-hold-guard
@@ -758,10 +761,63 @@ top-vt: top-hold-drc-fix-spef top-final-views
 	        VT_SETUP_MARGIN=5 VT_HOLD_MARGIN=3 THREADS=$(TOP_THREADS) \
 	    $(OPENROAD) $(TOP_LOGS)/vt.log flow/common/vt_swap.tcl
 
-top-final: top-vt top-final-views
+# The last two timing stages change cells' threshold voltages alone, so that
+# every wire stays. The balance stage (flow/spurix_cls/balance.sh) makes the
+# last change to either clock tree: the port registers' clock arrivals into
+# the interface specification's band at SS with the views, where B0's run 90
+# left 29 of them outside (54.7 ps against 47.05 ps), then the slices' clock
+# balance trimmed flat, where A0's run 93 read slice 1 at +32.5 ps at FF.
+# The close stage (flow/spurix_cls/close.sh) repairs setup and hold at SS
+# with the views, then hold on the flat netlist in each mode at SS and FF,
+# where the views read more hold than flat timing on paths into and out of
+# the slices (B0's run 90: -11.0 ps at FF into slice 0). It fails unless the
+# project's flat timing and clock balance checks, the views' setup and hold
+# at SS and FF, and the port registers' band all pass on its result.
+TOP_SHIFT_SDC := constraints/spurix_cls_shift.sdc
+TOP_CLOSE_INPUTS = $(TOP_BUILD)/hold_drc_fix.spef $(TOP_SLICE_NETLIST) $(TOP_SLICE_SPEF) \
+    flow/spurix_cls/close_apply.tcl flow/spurix_cls/port_skew_swap.tcl flow/spurix_cls/load_corner.tcl \
+    flow/common/parasitics.tcl checks/flat_session.tcl checks/port_registers.tcl $(KIT_TCL) \
+    $(TOP_SDC) $(TOP_SLICE_VIEWS)
+TOP_CLOSE_ENV = SPEF=$(TOP_BUILD)/hold_drc_fix.spef SLICE_NETLIST=$(TOP_SLICE_NETLIST) \
+    SLICE_SPEF=$(TOP_SLICE_SPEF) $(TOP_SLICE_ENV) SDC=$(TOP_SDC) LOGS=$(TOP_LOGS) \
+    LIMIT_PS=$(BALANCE_LIMIT_PS) THREADS=$(TOP_THREADS)
+
+# The close stage's setup guard. B0's update data reach all six slices from
+# one register and inverter each: hold into slice 0 at FF and setup into
+# slice 5 at SS pull on the same cells, and with A0's guard the swaps for
+# the one left the other at -2.6 ps with the views (u_update_front/
+# up_data[21] into slice 5). B0 guards setup with more margin (20 ps, and
+# 12 ps where setup is given back, since the views read some paths several
+# ps worse than flat timing: 6.0 ps on A0's g_port[1].u_key_port/
+# head_table[13]) and counts a swap's cost at SS at 4.5 times its gain at
+# FF.
+TOP_CLOSE_GUARD_a0 := SETUP_MARGIN=10 RESTORE_MARGIN=3
+TOP_CLOSE_GUARD_b0 := SETUP_MARGIN=20 RESTORE_MARGIN=12 GUARD_FACTOR=4.5
+
+top-balance: top-vt top-final-views
+	$(STAGE) $(TOP_BUILD)/balance.stamp $(TOP_BUILD)/balance.odb \
+	    $(TOP_BUILD)/vt.odb $(TOP_CLOSE_INPUTS) flow/spurix_cls/balance.sh \
+	    flow/spurix_cls/clock_trim_routed.sh flow/spurix_cls/clock_trim_routed.tcl \
+	    flow/spurix_cls/clock_trim_solve.py flow/spurix_cls/clock_trim_apply.tcl \
+	    flow/spurix_cls/balance_swap.tcl flow/spurix_cls/balance_choose.py -- \
+	    env INPUT=$(TOP_BUILD)/vt.odb OUTPUT=$(TOP_BUILD)/balance.odb $(TOP_CLOSE_ENV) \
+	        BALANCE_TARGET_PS=26 BALANCE_ROUNDS=6 PORT_SKEW_MARGIN=3 \
+	    flow/spurix_cls/balance.sh
+
+top-close: top-balance top-final-views
+	$(STAGE) $(TOP_BUILD)/close.stamp $(TOP_BUILD)/close.odb \
+	    $(TOP_BUILD)/balance.odb $(TOP_CLOSE_INPUTS) flow/spurix_cls/close.sh \
+	    flow/spurix_cls/flat_repair.tcl flow/spurix_cls/flat_restore.tcl flow/spurix_cls/close_views.tcl \
+	    flow/common/vt_swap.tcl \
+	    checks/flat_timing.tcl checks/clock_balance.tcl $(TOP_SHIFT_SDC) -- \
+	    env INPUT=$(TOP_BUILD)/balance.odb OUTPUT=$(TOP_BUILD)/close.odb $(TOP_CLOSE_ENV) \
+	        SHIFT_SDC=$(TOP_SHIFT_SDC) HOLD_MARGIN=3 $(TOP_CLOSE_GUARD_$(REV)) \
+	    flow/spurix_cls/close.sh
+
+top-final: top-close top-final-views
 	$(STAGE) $(TOP_BUILD)/final.stamp $(TOP_BUILD)/final.odb \
-	    $(TOP_BUILD)/vt.odb flow/common/finish.tcl flow/spurix_cls/load_final.tcl $(TOP_FINAL_LOAD) -- \
-	    $(TOP_ROUTED) INPUT=$(TOP_BUILD)/vt.odb OUTPUT=$(TOP_BUILD)/final.odb $(TOP_SLICE_ENV) \
+	    $(TOP_BUILD)/close.odb flow/common/finish.tcl flow/spurix_cls/load_final.tcl $(TOP_FINAL_LOAD) -- \
+	    $(TOP_ROUTED) INPUT=$(TOP_BUILD)/close.odb OUTPUT=$(TOP_BUILD)/final.odb $(TOP_SLICE_ENV) \
 	        LOAD=flow/spurix_cls/load_final.tcl \
 	    $(OPENROAD) $(TOP_LOGS)/final.log flow/common/finish.tcl
 

@@ -199,6 +199,7 @@ Stages run by level and revision, each saving a database under
     make slice-abstract REV=a0   # the slice's LEF and SS, FF and TT views from its final database
     make top-place REV=a0        # the top, with the placed slice's views
     make top-route-trim REV=a0   # the top's tree, routing, and the clock trimmed flat on its extraction
+    make top-close REV=a0        # the top's last timing stage: port skew, clock balance and flat hold, by swaps
     make top-gds REV=a0          # the top's repair, fill and GDS
     make handoff REV=a0          # hand-off views of both levels from their final databases
     make handoff-check REV=a0    # the top's abstract (notch free, L stated) and shift views of a hand-off
