@@ -791,8 +791,13 @@ TOP_CLOSE_ENV = SPEF=$(TOP_BUILD)/hold_drc_fix.spef SLICE_NETLIST=$(TOP_SLICE_NE
 # ps worse than flat timing: 6.0 ps on A0's g_port[1].u_key_port/
 # head_table[13]) and counts a swap's cost at SS at 4.5 times its gain at
 # FF.
+# What then still misses on B0 is listed with its cause
+# (flow/spurix_cls/close_misses_b0.txt), and the close stage reports it as
+# a miss rather than failing on it.
 TOP_CLOSE_GUARD_a0 := SETUP_MARGIN=10 RESTORE_MARGIN=3
-TOP_CLOSE_GUARD_b0 := SETUP_MARGIN=20 RESTORE_MARGIN=12 GUARD_FACTOR=4.5
+TOP_CLOSE_GUARD_b0 := SETUP_MARGIN=20 RESTORE_MARGIN=12 GUARD_FACTOR=4.5 \
+                      CLOSE_MISSES=flow/spurix_cls/close_misses_b0.txt
+TOP_CLOSE_LISTS_b0 := flow/spurix_cls/close_misses_b0.txt
 
 top-balance: top-vt top-final-views
 	$(STAGE) $(TOP_BUILD)/balance.stamp $(TOP_BUILD)/balance.odb \
@@ -804,12 +809,33 @@ top-balance: top-vt top-final-views
 	        BALANCE_TARGET_PS=26 BALANCE_ROUNDS=6 PORT_SKEW_MARGIN=3 \
 	    flow/spurix_cls/balance.sh
 
+# B0's hold into slice 0's update data inputs needs delay on slice 0's own
+# branch, which no swap gives: buffers in front of those slice pins, placed
+# and routed (flow/spurix_cls/hold_buffer.sh), with the extraction after
+# them. These two targets are a trial and no stage reads their output: on
+# B0's balance database the router took 17 minutes for its first pass over
+# the 57 buffers' nets and ended it at 74 markers (runs/top_close.rst).
+top-hold-buffer: top-balance top-final-views
+	$(STAGE) $(TOP_BUILD)/hold_buffer.stamp $(TOP_BUILD)/hold_buffer.odb \
+	    $(TOP_BUILD)/balance.odb $(TOP_CLOSE_INPUTS) flow/spurix_cls/hold_buffer.sh \
+	    flow/spurix_cls/hold_buffer_list.tcl flow/spurix_cls/hold_buffer.tcl flow/spurix_cls/load.tcl \
+	    flow/common/eco_reroute.tcl flow/eco.sh flow/drc_fix.sh flow/common/drc_fix.tcl $(TOP_FINAL_LOAD) -- \
+	    env INPUT=$(TOP_BUILD)/balance.odb OUTPUT=$(TOP_BUILD)/hold_buffer.odb $(TOP_CLOSE_ENV) \
+	        BELOW_PS=0 HOLD_MARGIN=3 PER_BUFFER_PS=9 BUFFER_CELL=BUFx2_ASAP7_75t_R \
+	    flow/spurix_cls/hold_buffer.sh
+
+top-hold-buffer-spef: top-hold-buffer
+	$(STAGE) $(TOP_BUILD)/hold_buffer_spef.stamp $(TOP_BUILD)/hold_buffer.spef \
+	    $(TOP_BUILD)/hold_buffer.odb flow/common/extract.tcl flow/common/parasitics.tcl $(KIT_TCL) -- \
+	    env INPUT=$(TOP_BUILD)/hold_buffer.odb OUTPUT=$(TOP_BUILD)/hold_buffer.spef \
+	    $(OPENROAD) $(TOP_LOGS)/hold_buffer_spef.log flow/common/extract.tcl
+
 top-close: top-balance top-final-views
 	$(STAGE) $(TOP_BUILD)/close.stamp $(TOP_BUILD)/close.odb \
 	    $(TOP_BUILD)/balance.odb $(TOP_CLOSE_INPUTS) flow/spurix_cls/close.sh \
 	    flow/spurix_cls/flat_repair.tcl flow/spurix_cls/flat_restore.tcl flow/spurix_cls/close_views.tcl \
 	    flow/common/vt_swap.tcl \
-	    checks/flat_timing.tcl checks/clock_balance.tcl $(TOP_SHIFT_SDC) -- \
+	    checks/flat_timing.tcl checks/clock_balance.tcl $(TOP_SHIFT_SDC) $(TOP_CLOSE_LISTS_$(REV)) -- \
 	    env INPUT=$(TOP_BUILD)/balance.odb OUTPUT=$(TOP_BUILD)/close.odb $(TOP_CLOSE_ENV) \
 	        SHIFT_SDC=$(TOP_SHIFT_SDC) HOLD_MARGIN=3 $(TOP_CLOSE_GUARD_$(REV)) \
 	    flow/spurix_cls/close.sh

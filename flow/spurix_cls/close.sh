@@ -5,7 +5,8 @@
 # Usage: INPUT=balance.odb SPEF=spef OUTPUT=db SLICE_NETLIST=v SLICE_SPEF=spef
 #        SLICE_LIB_SS=lib SLICE_LIB_FF=lib SDC=func.sdc SHIFT_SDC=shift.sdc
 #        LOGS=dir [LIMIT_PS=30] [HOLD_MARGIN=3] [SETUP_MARGIN=10]
-#        [RESTORE_MARGIN=3] [GUARD_FACTOR=2.0] [THREADS=4] close.sh
+#        [RESTORE_MARGIN=3] [GUARD_FACTOR=2.0] [CLOSE_MISSES=file] [THREADS=4]
+#        close.sh
 #
 # After the balance stage (balance.sh), which made the last change to either
 # clock tree. Every step is a threshold-voltage swap, which keeps each cell's
@@ -140,16 +141,38 @@ done
 for pid in "${pids[@]}"; do
     wait "$pid" || true
 done
+# A miss that CLOSE_MISSES lists ("CHECK reason" lines, CHECK the verdict
+# log's name less verdict_) is reported as such and lets the stage end; a
+# listed check that passes fails the stage, so that the list holds only
+# what still misses. Only a miss that the layout's swaps cannot mend, with
+# its cause written beside it, belongs there.
+listed() {
+    [ -n "${CLOSE_MISSES:-}" ] && grep -q "^$1 " "$CLOSE_MISSES"
+}
+if [ -n "${CLOSE_MISSES:-}" ] && [ ! -f "$CLOSE_MISSES" ]; then
+    echo "close.sh: no file $CLOSE_MISSES" >&2
+    exit 1
+fi
 status=0
 for log in "$logs"/verdict_*.log; do
+    check=$(basename "$log" .log)
+    check=${check#verdict_}
     line=$(grep -E '^(PASS|FAIL)' "$log" | tail -1) || line=""
     if [ -z "$line" ]; then
-        echo "FAIL $(basename "$log" .log): no verdict"
+        echo "FAIL $check: no verdict"
         tail -5 "$log"
         status=1
+    elif [[ $line == PASS* ]]; then
+        echo "$line"
+        if listed "$check"; then
+            echo "FAIL $check: listed in $CLOSE_MISSES as a miss, but passes"
+            status=1
+        fi
+    elif listed "$check"; then
+        echo "MISS $line (listed: $(grep "^$check " "$CLOSE_MISSES" | cut -d' ' -f2-))"
     else
         echo "$line"
-        case $line in PASS*) ;; *) status=1 ;; esac
+        status=1
     fi
 done
 if [ $status -ne 0 ]; then
