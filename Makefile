@@ -791,13 +791,8 @@ TOP_CLOSE_ENV = SPEF=$(TOP_BUILD)/hold_drc_fix.spef SLICE_NETLIST=$(TOP_SLICE_NE
 # ps worse than flat timing: 6.0 ps on A0's g_port[1].u_key_port/
 # head_table[13]) and counts a swap's cost at SS at 4.5 times its gain at
 # FF.
-# What then still misses on B0 is listed with its cause
-# (flow/spurix_cls/close_misses_b0.txt), and the close stage reports it as
-# a miss rather than failing on it.
 TOP_CLOSE_GUARD_a0 := SETUP_MARGIN=10 RESTORE_MARGIN=3
-TOP_CLOSE_GUARD_b0 := SETUP_MARGIN=20 RESTORE_MARGIN=12 GUARD_FACTOR=4.5 \
-                      CLOSE_MISSES=flow/spurix_cls/close_misses_b0.txt
-TOP_CLOSE_LISTS_b0 := flow/spurix_cls/close_misses_b0.txt
+TOP_CLOSE_GUARD_b0 := SETUP_MARGIN=20 RESTORE_MARGIN=12 GUARD_FACTOR=4.5
 
 top-balance: top-vt top-final-views
 	$(STAGE) $(TOP_BUILD)/balance.stamp $(TOP_BUILD)/balance.odb \
@@ -812,9 +807,8 @@ top-balance: top-vt top-final-views
 # B0's hold into slice 0's update data inputs needs delay on slice 0's own
 # branch, which no swap gives: buffers in front of those slice pins, placed
 # and routed (flow/spurix_cls/hold_buffer.sh), with the extraction after
-# them. These two targets are a trial and no stage reads their output: on
-# B0's balance database the router took 17 minutes for its first pass over
-# the 57 buffers' nets and ended it at 74 markers (runs/top_close.rst).
+# them. A0 reads no such miss and goes from the balance stage to the close
+# stage.
 top-hold-buffer: top-balance top-final-views
 	$(STAGE) $(TOP_BUILD)/hold_buffer.stamp $(TOP_BUILD)/hold_buffer.odb \
 	    $(TOP_BUILD)/balance.odb $(TOP_CLOSE_INPUTS) flow/spurix_cls/hold_buffer.sh \
@@ -830,14 +824,21 @@ top-hold-buffer-spef: top-hold-buffer
 	    env INPUT=$(TOP_BUILD)/hold_buffer.odb OUTPUT=$(TOP_BUILD)/hold_buffer.spef \
 	    $(OPENROAD) $(TOP_LOGS)/hold_buffer_spef.log flow/common/extract.tcl
 
-top-close: top-balance top-final-views
+TOP_CLOSE_FROM_a0   := balance
+TOP_CLOSE_FROM_b0   := hold_buffer
+TOP_CLOSE_PREREQ_a0 := top-balance
+TOP_CLOSE_PREREQ_b0 := top-hold-buffer-spef
+TOP_CLOSE_SPEF_b0    = SPEF=$(TOP_BUILD)/hold_buffer.spef
+TOP_CLOSE_INPUTS_b0  = $(TOP_BUILD)/hold_buffer.spef
+
+top-close: $(TOP_CLOSE_PREREQ_$(REV)) top-final-views
 	$(STAGE) $(TOP_BUILD)/close.stamp $(TOP_BUILD)/close.odb \
-	    $(TOP_BUILD)/balance.odb $(TOP_CLOSE_INPUTS) flow/spurix_cls/close.sh \
+	    $(TOP_BUILD)/$(TOP_CLOSE_FROM_$(REV)).odb $(TOP_CLOSE_INPUTS) $(TOP_CLOSE_INPUTS_$(REV)) flow/spurix_cls/close.sh \
 	    flow/spurix_cls/flat_repair.tcl flow/spurix_cls/flat_restore.tcl flow/spurix_cls/close_views.tcl \
 	    flow/common/vt_swap.tcl \
 	    checks/flat_timing.tcl checks/clock_balance.tcl $(TOP_SHIFT_SDC) $(TOP_CLOSE_LISTS_$(REV)) -- \
-	    env INPUT=$(TOP_BUILD)/balance.odb OUTPUT=$(TOP_BUILD)/close.odb $(TOP_CLOSE_ENV) \
-	        SHIFT_SDC=$(TOP_SHIFT_SDC) HOLD_MARGIN=3 $(TOP_CLOSE_GUARD_$(REV)) \
+	    env INPUT=$(TOP_BUILD)/$(TOP_CLOSE_FROM_$(REV)).odb OUTPUT=$(TOP_BUILD)/close.odb $(TOP_CLOSE_ENV) \
+	        SHIFT_SDC=$(TOP_SHIFT_SDC) HOLD_MARGIN=3 $(TOP_CLOSE_GUARD_$(REV)) $(TOP_CLOSE_SPEF_$(REV)) \
 	    flow/spurix_cls/close.sh
 
 top-final: top-close top-final-views
