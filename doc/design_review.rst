@@ -195,9 +195,13 @@ R25    A stage's FF/SS ratio runs from 0.59 to   serious   The global-route stag
        to 0.64 that the chain's two kinds                  closes the mean gap with whole and        run 66 routed: -0.4 to +70.3 ps
        cover, so routing can break the match.              resized bare elements on global-route     (SS); run 68, trimmed on the
                                                            parasitics; the routed top is trimmed     routed wires: -21.0 to +19.7 ps
-                                                           again, flat on its extraction, by         over both corners
-                                                           threshold-voltage swaps (make
-                                                           top-route-trim); the own clock-balance
+                                                           again, flat on its extraction, by         over both corners; A0 run 96,
+                                                           threshold-voltage swaps (make             balance stage: -26.8 ps at SS,
+                                                           top-route-trim), and once more after      +27.3 ps at FF
+                                                           the last change to either tree, with
+                                                           trunk stages too and each swap measured
+                                                           alone at both corners (make
+                                                           top-balance); the own clock-balance
                                                            check judges the result.
 
 R26    Gated registers lose their clock in       minor     Sign-off times registers behind a gate    slice sign-off shift mode,
@@ -228,10 +232,14 @@ R30    The slice origin at y 146 um is 32 nm     minor     Ring pins are on M4 a
                                                            places on the M5 and M4 grids.
 
 R31    No transition limit was stated at the     serious   The slice views hold every data input to  slice views of runs 56 and 58;
-       slice pins.                                         120 ps (max_transition), written for      flat timing on the next top
-                                                           that slew at setup and a sharp edge at
+       slice pins.                                         120 ps (max_transition), written for      flat timing, sign-off runs 98
+                                                           that slew at setup and a sharp edge at    and 99
                                                            hold; the top's repair and sign-off's
-                                                           slew check enforce it.
+                                                           slew check enforce it. Being scalars,
+                                                           the views read more hold than the flat
+                                                           netlist on some boundary paths; the
+                                                           close stage repairs hold flat (make
+                                                           top-close).
 =====  ========================================  ========  ========================================  ==============================
 
 

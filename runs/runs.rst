@@ -211,6 +211,25 @@ No.  Level       Rev  Stage reached     WNS (ps)  TNS (ps)  Hold      Overflow  
                       stopped)
 95   spurix_cls  a0   sign-off          +5.1      0.0       +4.6      0         0      3,358 um2   top_rebuild.rst
                       (run 93 final)
+96   spurix_cls  a0   final             -1.8      n/a       +7.2      n/a       0      3,358 um2   top_close.rst
+                      (balance and
+                      close, run 93)
+97   spurix_cls  b0   final             -9.0      n/a       +8.1      n/a       0      3,295 um2   top_close.rst
+                      (balance and
+                      close, run 90)
+98   spurix_cls  a0   sign-off          +5.1      0.0       +2.3      0         0      3,358 um2   top_close.rst
+                      (run 96 final)
+99   spurix_cls  b0   sign-off          +2.7      0.0       +6.1      0         0      3,295 um2   top_close.rst
+                      (run 97 final)
+100  spurix_cls  b0   delay buffers     not read  n/a       n/a       n/a       0      n/a         top_close.rst
+                      (trial, run 97's
+                      balance)
+101  spurix_cls  b0   final             -9.0      n/a       +8.2      n/a       0      3,299 um2   top_close.rst
+                      (buffers and
+                      close, run 97's
+                      balance)
+102  spurix_cls  b0   sign-off          +5.3      0.0       +6.0      0         0      3,299 um2   top_close.rst
+                      (run 101 final)
 ===  ==========  ===  ================  ========  ========  ========  ========  =====  ==========  ==========================
 
 Runs 1 to 4 were made at commit ``119cfa2`` of the flow, run 5 on the flow
@@ -374,3 +393,14 @@ and 94 were stopped before their DRC checks (run 91's hold column is its
 miss at SS; its setup and run 94's slack met every limit), run 92 is B0's
 full sign-off run (SIGNOFF FAIL on port skew) and run 95 A0's (SIGNOFF
 PASS).
+
+Runs 96 and 97 are the tops' balance and close stages, the final stage and
+GDS on the threshold-voltage databases of runs 93 and 90, with the flow of
+commits ``162334b`` (A0) and ``33ebcfe`` (B0); their slack is the final
+stage's reading, worst of SS and FF together, and their stages route
+nothing, so the overflow column is empty. Runs 98 and 99 are their full
+sign-off runs, both SIGNOFF PASS. Run 100 is B0's delay-buffer stage tried
+in a scratch folder; its DRC column counts its router's markers. Run 101 is B0's
+delay-buffer stage (its router ended at 0 markers), the close stage, the
+final stage and GDS on run 97's balance database, with the flow of commit
+``2ffd72f``, and run 102 its full sign-off run, SIGNOFF PASS.

@@ -36,26 +36,26 @@ spurix_cls-a0,core_area_um2,254207
 spurix_cls-a0,die_area_um2,254704
 spurix_cls-a0,excepted_endpoints,546
 spurix_cls-a0,exceptions,18
-spurix_cls-a0,hold_slack_ns,0.004576
+spurix_cls-a0,hold_slack_ns,0.002347
 spurix_cls-a0,max_delays_ns,0.941
 spurix_cls-a0,period_ns,0.941
-spurix_cls-a0,power_mw,334.944
-spurix_cls-a0,setup_slack_ns,0.005055
+spurix_cls-a0,power_mw,334.967
+spurix_cls-a0,setup_slack_ns,0.00511
 spurix_cls-a0,synth_cells,14524
 spurix_cls-a0,timed_endpoints,14870
 spurix_cls-a0,wire_length_um,610649
 spurix_cls-b0,bench_latency_cycles,19
 spurix_cls-b0,bench_lookups_per_cycle,4
-spurix_cls-b0,cell_area_um2,3295.01
+spurix_cls-b0,cell_area_um2,3299.16
 spurix_cls-b0,core_area_um2,246853
 spurix_cls-b0,die_area_um2,247343
 spurix_cls-b0,excepted_endpoints,546
 spurix_cls-b0,exceptions,18
-spurix_cls-b0,hold_slack_ns,0.001843
+spurix_cls-b0,hold_slack_ns,0.006035
 spurix_cls-b0,max_delays_ns,0.941
 spurix_cls-b0,period_ns,0.941
-spurix_cls-b0,power_mw,333.766
-spurix_cls-b0,setup_slack_ns,0.005145
+spurix_cls-b0,power_mw,333.775
+spurix_cls-b0,setup_slack_ns,0.005281
 spurix_cls-b0,synth_cells,14524
 spurix_cls-b0,timed_endpoints,14870
-spurix_cls-b0,wire_length_um,610713
+spurix_cls-b0,wire_length_um,610724

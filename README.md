@@ -11,9 +11,9 @@ ASAP7 at a 941 ps core clock (1.0627 GHz) at SS, in two revisions, A0 and B0.
 
 ![Routed slice, A0, M3 to M6](runs/cls_slice-a0-routed.png)
 
-![Routed top, A0, with its six slices, signed off (run 93, sign-off run 95)](runs/spurix_cls-a0-routed.png)
+![Routed top, A0, with its six slices, signed off (run 96, sign-off run 98)](runs/spurix_cls-a0-routed.png)
 
-![Routed top, B0, with its six slices (run 90, sign-off run 92)](runs/spurix_cls-b0-routed.png)
+![Routed top, B0, with its six slices, signed off (run 101, sign-off run 102)](runs/spurix_cls-b0-routed.png)
 
 ![Routed slice, B0](runs/cls_slice-b0-routed.png)
 
@@ -23,20 +23,20 @@ behaviour in `doc/interface.rst`, the review findings in
 
 ## Status
 
-Both levels of both revisions were built again from synthesis on the
-current RTL, with the ports' ready mend, repaired to GDS and signed off
-with `--record`: the slices in runs 81 and 82 (SIGNOFF PASS), the A0 top
-in run 95 (SIGNOFF PASS) and the B0 top in run 92 (SIGNOFF FAIL on its
-clocks check alone, whose miss, port skew, is pending; its routing, lvs
-and slack checks failed only on pending rows under which nothing failed any
-more, which were then removed). Hand-offs of both tops were made from their
-final databases (`make handoff`) and pass `make handoff-check`.
+Both levels of both revisions were built from synthesis on the current RTL
+(runs 79 to 90). The tops then took two new stages on their routed
+databases, which change cells' threshold voltages alone (`make
+top-balance`, `make top-close`; `runs/top_close.rst`): the port registers'
+clock arrivals and the slices' clock balance, then setup and hold with the
+views and hold on the flat netlist; B0 also took delay buffers in front of
+slice 0's update data inputs (`make top-hold-buffer`). Both tops were
+signed off again with `--record`: A0 in run 98 and B0 in run 102.
 
-Figures below come from the flow of commit `2a55b24` (A0 top, runs 89 and
-93, its sign-off run 95 and the checks on it), of `c385bb2` (B0 top, run
-90, and its sign-off run 92; the stage that `2a55b24` changed rebuilt B0's
-database byte for byte), and of `de9f4cb` (slices rebuilt from synthesis,
-runs 79 to 82, with the slice stages of `719d4b1`):
+Figures below come from the flow of commit `162334b` (A0 top, run 96, its
+sign-off run 98 and the checks on it; its stages carry the stamps of
+`33ebcfe` too), of `2ffd72f` (B0 top, run 101, and its sign-off run
+102), and of `de9f4cb` (slices rebuilt from synthesis, runs 79 to 82, with the
+slice stages of `719d4b1`):
 
 - **A0 slice** (run 79, sign-off run 81, `runs/cls_slice-a0-signoff.txt`):
   SIGNOFF PASS, with the figures of runs 69 and 71, which this build
@@ -47,23 +47,31 @@ runs 79 to 82, with the slice stages of `719d4b1`):
   SIGNOFF PASS, its pins held to A0's layout. Setup +0.9 ps, hold +6.5 ps,
   port skew 12.1 ps, worst drop 0.90%. Utilization 51.1% against 53%
   (pending: the strip of one twentieth leaves too little core).
-- **A0 top** (runs 89 and 93, sign-off run 95,
-  `runs/spurix_cls-a0-signoff.txt`, `runs/top_rebuild.rst` sections 9 and
-  10): SIGNOFF PASS, all 29 checks. Setup +5.1 ps at SS, hold +4.6 ps,
-  port skew and clock slew within their limits, DRC, lvs and routing
-  clean, cell area 3,357.6 um2, power 334.9 mW. Flat timing fails on hold
-  across the slices' boundary (-2.9 ps at SS and FF; pending); the clock
-  balance fails at FF (slice 1's port registers 32.5 ps after the top's,
-  against 30 ps; -25.7 ps at SS); the scan shift simulation (10 of 10
-  chains) and the own checks pass.
-- **B0 top** (run 90, sign-off run 92, `runs/spurix_cls-b0-signoff.txt`,
-  `runs/top_rebuild.rst` sections 8 to 10): setup +5.1 ps at SS, hold
-  +1.8 ps, DRC, lvs and routing clean, cell area 3,295.0 um2, power
-  333.8 mW. Port skew 54.7 ps at SS (29 of 1,468 clk port registers over)
-  and 49.4 ps at TT against 47.05 ps (pending); clock slew passes. Flat
-  timing fails at FF on paths into the slices (hold -11.0 ps in func,
-  -1.0 ps in shift; pending); the clock balance, the scan shift simulation
-  (10 of 10 chains) and the own checks pass.
+- **A0 top** (run 96, sign-off run 98, `runs/spurix_cls-a0-signoff.txt`,
+  `runs/top_close.rst`): SIGNOFF PASS, all 29 checks. Setup +5.1 ps at
+  SS, hold +2.3 ps, port skew 41.8 ps at SS and clock slew 50.1 ps at TT
+  within their limits, DRC, lvs and routing clean, cell area 3,357.6 um2, power
+  335.0 mW. Flat timing passes in both modes at SS and FF (setup +5.5 ps,
+  hold +2.8 ps at SS and +1.9 ps at FF), the clock balance passes (slice 1
+  at -26.8 ps at SS and +27.3 ps at FF, limit 30 ps), and the scan shift
+  simulation (10 of 10 chains) and the own checks pass.
+- **B0 top** (run 101, sign-off run 102, `runs/spurix_cls-b0-signoff.txt`,
+  `runs/top_close.rst`): SIGNOFF PASS, all 29 checks.
+  Setup +5.3 ps at SS, hold +6.0 ps, port skew 43.9 ps at SS (54.7 ps on
+  run 92, against 47.05 ps) and clock slew 48.9 ps at TT within their
+  limits, DRC, lvs and routing clean, cell area 3,299.2 um2 (with 57 delay
+  buffers in front of slice 0's update data inputs), power 333.8 mW. Flat
+  timing passes at SS in both modes (setup +5.3 ps, hold +21.1 ps) and at
+  FF in shift mode (hold +3.2 ps), and misses at FF in func mode by
+  0.5 ps (pending: from `scan_in[2]` to slice 0's
+  `u_event_sender/delta[10]`, which the close stage's flat sessions read
+  at +3.1 ps or more; they read the source constraints, whose port budgets
+  take a register nearest the mean clock arrival as reference, and flat
+  that mean counts the slices' registers too, while the check reads
+  sign-off's effective constraints; that the two references differ was
+  reasoned, not confirmed by a run). The clock balance passes
+  (-13.0 ps at SS, +14.3 ps at FF), and the scan shift simulation (10 of
+  10 chains) and the own checks pass.
 
 Figures name their runs; `runs/runs.rst` lists every run and
 `runs/signoff.csv` the recorded sign-off figures.
@@ -75,23 +83,23 @@ Figures name their runs; `runs/runs.rst` lists every run and
 | Die area, slice A0 | <= 22,150 um2 | 22,140 um2 | signoff goals, run 81 |
 | Clock port skew at SS, slice A0 / B0 | <= 47.05 ps | 16.8 ps / 12.1 ps | signoff clocks, runs 81, 82 |
 | Static IR drop, slice A0 / B0 | <= 1.0% | 0.43% / 0.90% | signoff ir, runs 81, 82 |
-| Setup at SS, top A0 / B0 | WNS >= 0 | +5.1 ps / +5.1 ps | signoff slack, runs 95, 92 |
-| Hold, top A0 / B0 | >= 0 | +4.6 ps / +1.8 ps | signoff slack, runs 95, 92 |
-| Clock port skew and clock slew, top A0 / B0 | <= 47.05 ps, <= 60 ps at TT | A0 both pass; B0 port skew 54.7 ps at SS (pending), clock slew passes | signoff clocks, runs 95, 92 |
+| Setup at SS, top A0 / B0 | WNS >= 0 | +5.1 ps / +5.3 ps | signoff slack, runs 98, 102 |
+| Hold, top A0 / B0 | >= 0 | +2.3 ps / +6.0 ps | signoff slack, runs 98, 102 |
+| Clock port skew and clock slew, top A0 / B0 | <= 47.05 ps, <= 60 ps at TT | both pass in both (port skew at SS 41.8 ps / 43.9 ps, clock slew at TT 50.1 ps / 48.9 ps) | signoff clocks, runs 98, 102 |
 | Lookups per cycle, four ports to four slices | >= 3.99 | 4.000 | bench `workload` |
 | Key-to-result latency | <= 22 cycles | 19 | bench `workload` |
 | Slice utilization A0 / B0 | 46% / 53% | 45.1% / 51.1% (both pending) | `make check-own`, runs 79, 80 |
 | SLVT share, slice A0 / slice B0 | <= 25% | 21.0% / 21.0% | `make check-own`, runs 79, 80 |
-| SLVT share, top A0 / B0 | <= 25% | 3.4% / 4.9% | `make check-own`, runs 93, 90 |
-| Static IR drop split, top A0 / B0 | top <= 2.0%, slice and top <= 3.0% | top 1.21% / 1.46%, sum 1.64% / 2.36% | `make check-own`, on runs 95, 92 with 81, 82 |
+| SLVT share, top A0 / B0 | <= 25% | 3.5% / 4.8% | `make check-own`, runs 96, 101 |
+| Static IR drop split, top A0 / B0 | top <= 2.0%, slice and top <= 3.0% | top 1.21% / 1.44%, sum 1.64% / 2.35% | `make check-own`, on runs 98, 102 with 81, 82 |
 | Channels between slices | <= 12 um | 11.988 um (floorplan of run 63) | run 63 |
-| Clock balance, top to each slice copy, SS and FF | within 30 ps | A0 -25.7 ps at SS, +32.5 ps at FF (fails); B0 -12.6 to +14.9 ps | `make clock-balance`, on runs 95, 92 |
+| Clock balance, top to each slice copy, SS and FF | within 30 ps | A0 -26.8 ps at SS, +27.3 ps at FF; B0 -13.0 ps at SS, +14.3 ps at FF | `make clock-balance`, on runs 98, 102 |
 | Clock gates in the top | the specification asks for clock gating | 27 ICGs, 1,378 of 2,884 flops | runs 63, 64 |
-| Flat timing | WNS >= 0 | A0: setup +5.3 ps at SS, hold -2.9 ps (SS and FF, both modes); B0: setup +5.1 ps, hold +21.0 ps at SS, -11.0 ps (func) and -1.0 ps (shift) at FF | `make flat-timing`, on runs 95, 92 (pending) |
+| Flat timing | WNS >= 0 | A0: setup +5.5 ps at SS, hold +2.8 ps at SS and +1.9 ps at FF, both modes; B0: setup +5.3 ps at SS, hold +21.1 ps at SS, +3.2 ps at FF in shift, -0.5 ps at FF in func (pending) | `make flat-timing`, on runs 98, 102 |
 | Cells, slice / top | estimate 25,000 / 14,000 | 25,812 / 14,530 at synthesis | runs 79, 83 |
 | Bench coverage, lines / branches | >= 90% | 100% / 100% | signoff coverage, runs 81, 82 |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 | signoff mutants, run 81 |
-| Scan chains, final slices A0 / B0, final tops A0 / B0 | every chain shifts | 10 of 10 / 10 of 10, 10 of 10 / 10 of 10 | `make scan-sim`, runs 79, 80, 93, 90 |
+| Scan chains, final slices A0 / B0, final tops A0 / B0 | every chain shifts | 10 of 10 / 10 of 10, 10 of 10 / 10 of 10 | `make scan-sim`, runs 79, 80, 96, 101 |
 
 Closed: the specification, reference model and testbench (design, bench,
 coverage and mutants pass at both levels, also with the top's clock gates
@@ -101,36 +109,34 @@ current RTL, both slices at the 110.7 um outline through GDS, views and
 sign-off (rebuilt from synthesis and signed off again, runs 79 to 82),
 their scan shift simulation, the slice views' input slew limit (120 ps,
 `max_transition` on every data pin), the hold guard that holds the slices'
-pins, slack on extracted wires in the final stage, the repeater search by
-function in the skew stage, the own clock-balance check (`make
-clock-balance`), the clock trim on the routed wires (`make
-top-route-trim`), the slice abstract as the tops read it, the A0 top's
-sign-off (run 95, SIGNOFF PASS), the B0 top's setup, hold, DRC, lvs and
-routing (run 92), the scan shift simulation and the own checks of both
-final tops, and the tops' hand-offs (`make handoff`, passing `make
-handoff-check`: the abstract leaves the notch free and states the L, and
-the shift views carry the scan arcs).
+pins, slack on extracted wires in the final stage, the own clock-balance
+check (`make clock-balance`), the clock trim on the routed wires and its
+repeat after the last change to either tree (`make top-balance`), the slice
+abstract as the tops read it, the A0 top's sign-off (run 98, SIGNOFF
+PASS), its flat timing and clock balance, the B0 top's port skew and
+sign-off (run 102, SIGNOFF PASS) and its clock balance, the scan shift
+simulation and the own checks of both final tops, and the tops' hand-offs
+(`make handoff`, passing `make handoff-check`: the abstract leaves the
+notch free and states the L, and the shift views carry the scan arcs).
 
 Open, with their causes in `signoff/pending`, `runs/` and the design
-review (section 1.1): the B0 top's port skew (54.7 ps at SS against
-47.05 ps, run 92), which needs its skew stage and every stage after it to
-run again (`runs/top_rebuild.rst`, section 10); flat timing, whose hold
-misses lie on paths across the slices' boundary (A0 -2.9 ps, B0 -11.0 ps
-at FF), beyond the margin that the hold stage gives the slice views; the
-clock balance of A0 at FF (+32.5 ps against 30 ps, pending), left by the routed
-clock trim (32.8 ps on its own reading; B0 passes); the slices'
-utilization (A0 45.1%, B0 51.1% against 53% with a strip of one twentieth,
-specification section 7.1); the clock's corner split, since no delay
-element falls as little from SS to FF as the gap does (specification,
-section 9); on-chip variation on the uncommon clock path between the
-levels (review finding R23), which the port budgets pay in full because
-OpenSTA takes no clock reconvergence pessimism off a reference pin's clock
-path (62.5 ps at FF on the A0 top); the cell area that grows after
-synthesis, mostly hold buffers on shift paths (`runs/slice_outline.rst`,
-section 4), which was not reduced; the hold repair's legalization and the
-DRC stage's moves, which shift placed cells around their buffers (522 on
-A0's top in its hold stage); and release 1.0, which waits for the B0 top's
-sign-off.
+review (section 1.1): B0's flat timing at FF in func mode (hold -0.5 ps
+from `scan_in[2]` into slice 0, `runs/top_close.rst`, section 7), which
+the close stage read as met on the source constraints; the slices'
+utilization (A0 45.1%, B0
+51.1% against 53% with a strip of one twentieth, specification section
+7.1); the clock's corner split, since no delay element falls as little
+from SS to FF as the gap does (specification, section 9), which leaves A0's
+balance at -26.8 ps at SS and +27.3 ps at FF; on-chip variation on the
+uncommon clock path between the levels (review finding R23), which the
+port budgets pay in full because OpenSTA takes no clock reconvergence
+pessimism off a reference pin's clock path (62.5 ps at FF on the A0 top);
+the cell area that grows after synthesis, mostly hold buffers on shift
+paths (`runs/slice_outline.rst`, section 4), which was not reduced; the
+hold repair's legalization and the DRC stage's moves, which shift placed
+cells around their buffers (522 on A0's top in its hold stage); and
+release 1.0, which waits for the open items above, since a `--release`
+run allows none.
 
 Every change to a layout is a stage of this flow and runs on every build;
 the tree holds no ECO script or metal patch kept apart from it.
