@@ -296,10 +296,13 @@ that path at +3.1 ps or more. They read the source constraints, whose
 port budgets take a register nearest the mean clock arrival as reference,
 and in a flat session that mean counts the slices' registers too; the
 check reads sign-off's effective constraints, whose reference is
-``g_port[1].u_key_port/g_entry[1].key[55]``. That the two sessions pick
-different references was reasoned from the constraints, not confirmed by
-a run. The mend is for the close stage to time flat against constraints
-resolved as sign-off resolves them, with the views of the top alone.
+``g_port[1].u_key_port/g_entry[1].key[55]``. The flat timing check
+itself (``checks/flat_timing.tcl``), given the source constraints
+(``SDC=constraints/spurix_cls_func.sdc``) on sign-off run 102's netlists
+and extractions, reads hold +3.1 ps at FF and passes: the miss comes from
+how the constraints are resolved, not from the extraction. The mend is
+for the close stage to time flat against constraints resolved as
+sign-off resolves them, with the views of the top alone.
 
 On run 97's database, before the buffers (sign-off run 99), B0's flat
 timing failed at FF in func mode (hold -5.1 ps into slice 0's up_data),

@@ -68,8 +68,8 @@ slice stages of `719d4b1`):
   at +3.1 ps or more; they read the source constraints, whose port budgets
   take a register nearest the mean clock arrival as reference, and flat
   that mean counts the slices' registers too, while the check reads
-  sign-off's effective constraints; that the two references differ was
-  reasoned, not confirmed by a run). The clock balance passes
+  sign-off's effective constraints; the check itself, given the source
+  constraints on the same netlists and extractions, reads +3.1 ps). The clock balance passes
   (-13.0 ps at SS, +14.3 ps at FF), and the scan shift simulation (10 of
   10 chains) and the own checks pass.
 
