@@ -554,7 +554,7 @@ top-route-trim: top-route-spef top-final-views
 	    $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef $(TOP_SLICE_NETLIST) $(TOP_SLICE_SPEF) \
 	    flow/spurix_cls/clock_trim_routed.sh flow/spurix_cls/clock_trim_routed.tcl \
 	    flow/spurix_cls/clock_trim_solve.py flow/spurix_cls/clock_trim_apply.tcl \
-	    checks/flat_session.tcl checks/port_registers.tcl $(KIT_TCL) $(TOP_SDC) -- \
+	    checks/flat_session.tcl flow/common/kit_mend.tcl checks/port_registers.tcl $(KIT_TCL) $(TOP_SDC) -- \
 	    env INPUT=$(TOP_BUILD)/route.odb SPEF=$(TOP_BUILD)/route.spef OUTPUT=$(TOP_BUILD)/route_trim.odb \
 	        SLICE_NETLIST=$(TOP_SLICE_NETLIST) SLICE_SPEF=$(TOP_SLICE_SPEF) SDC=$(TOP_SDC) \
 	        LOGS=$(TOP_LOGS) LIMIT_PS=$(BALANCE_LIMIT_PS) \
@@ -772,12 +772,14 @@ top-vt: top-hold-drc-fix-spef top-final-views
 # where the views read more hold than flat timing on paths into and out of
 # the slices (B0's run 90: -11.0 ps at FF into slice 0). It fails unless the
 # project's flat timing and clock balance checks, the views' setup and hold
-# at SS and FF, and the port registers' band all pass on its result.
+# at SS and FF, and the port registers' band all pass on its result. Its flat
+# sessions read each mode's constraints as sign-off resolves them
+# (flow/spurix_cls/effective_sdc.tcl).
 TOP_SHIFT_SDC := constraints/spurix_cls_shift.sdc
 TOP_CLOSE_INPUTS = $(TOP_BUILD)/hold_drc_fix.spef $(TOP_SLICE_NETLIST) $(TOP_SLICE_SPEF) \
     flow/spurix_cls/close_apply.tcl flow/spurix_cls/port_skew_swap.tcl flow/spurix_cls/load_corner.tcl \
-    flow/common/parasitics.tcl checks/flat_session.tcl checks/port_registers.tcl $(KIT_TCL) \
-    $(TOP_SDC) $(TOP_SLICE_VIEWS)
+    flow/common/parasitics.tcl checks/flat_session.tcl flow/common/kit_mend.tcl checks/port_registers.tcl \
+    $(KIT_TCL) $(TOP_SDC) $(TOP_SLICE_VIEWS)
 TOP_CLOSE_ENV = SPEF=$(TOP_BUILD)/hold_drc_fix.spef SLICE_NETLIST=$(TOP_SLICE_NETLIST) \
     SLICE_SPEF=$(TOP_SLICE_SPEF) $(TOP_SLICE_ENV) SDC=$(TOP_SDC) LOGS=$(TOP_LOGS) \
     LIMIT_PS=$(BALANCE_LIMIT_PS) THREADS=$(TOP_THREADS)
@@ -804,18 +806,23 @@ top-balance: top-vt top-final-views
 	        BALANCE_TARGET_PS=26 BALANCE_ROUNDS=6 PORT_SKEW_MARGIN=3 \
 	    flow/spurix_cls/balance.sh
 
-# B0's hold into slice 0's update data inputs needs delay on slice 0's own
-# branch, which no swap gives: buffers in front of those slice pins, placed
-# and routed (flow/spurix_cls/hold_buffer.sh), with the extraction after
-# them. A0 reads no such miss and goes from the balance stage to the close
-# stage.
+# Hold across the slices' boundary that no swap mends gets delay buffers,
+# placed and routed (flow/spurix_cls/hold_buffer.sh), with the extraction
+# after them: B0's update data reach all six slices from one register and
+# inverter a bit, and slice 0's own branch needs the delay; A0's
+# u_result_return/received_result[1] needs it after slice 0's rs_tag[1],
+# where the faster capture clock would cost setup at the key ports. The pins
+# are those that miss hold flat at SS or FF in either mode, timed against
+# the constraints as sign-off resolves them.
 top-hold-buffer: top-balance top-final-views
 	$(STAGE) $(TOP_BUILD)/hold_buffer.stamp $(TOP_BUILD)/hold_buffer.odb \
 	    $(TOP_BUILD)/balance.odb $(TOP_CLOSE_INPUTS) flow/spurix_cls/hold_buffer.sh \
 	    flow/spurix_cls/hold_buffer_list.tcl flow/spurix_cls/hold_buffer.tcl flow/spurix_cls/load.tcl \
-	    flow/common/eco_reroute.tcl flow/eco.sh flow/drc_fix.sh flow/common/drc_fix.tcl $(TOP_FINAL_LOAD) -- \
+	    flow/common/eco_reroute.tcl flow/eco.sh flow/drc_fix.sh flow/common/drc_fix.tcl $(TOP_FINAL_LOAD) \
+	    flow/spurix_cls/effective_sdc.tcl $(TOP_SHIFT_SDC) -- \
 	    env INPUT=$(TOP_BUILD)/balance.odb OUTPUT=$(TOP_BUILD)/hold_buffer.odb $(TOP_CLOSE_ENV) \
-	        BELOW_PS=0 HOLD_MARGIN=3 PER_BUFFER_PS=9 BUFFER_CELL=BUFx2_ASAP7_75t_R \
+	        SHIFT_SDC=$(TOP_SHIFT_SDC) BELOW_PS=0 PORT_BELOW_PS=3 HOLD_MARGIN=3 PER_BUFFER_PS=9 \
+	        PER_BUFFER_SS_PS=18 BUFFER_CELL=BUFx2_ASAP7_75t_R \
 	    flow/spurix_cls/hold_buffer.sh
 
 top-hold-buffer-spef: top-hold-buffer
@@ -824,21 +831,15 @@ top-hold-buffer-spef: top-hold-buffer
 	    env INPUT=$(TOP_BUILD)/hold_buffer.odb OUTPUT=$(TOP_BUILD)/hold_buffer.spef \
 	    $(OPENROAD) $(TOP_LOGS)/hold_buffer_spef.log flow/common/extract.tcl
 
-TOP_CLOSE_FROM_a0   := balance
-TOP_CLOSE_FROM_b0   := hold_buffer
-TOP_CLOSE_PREREQ_a0 := top-balance
-TOP_CLOSE_PREREQ_b0 := top-hold-buffer-spef
-TOP_CLOSE_SPEF_b0    = SPEF=$(TOP_BUILD)/hold_buffer.spef
-TOP_CLOSE_INPUTS_b0  = $(TOP_BUILD)/hold_buffer.spef
-
-top-close: $(TOP_CLOSE_PREREQ_$(REV)) top-final-views
+top-close: top-hold-buffer-spef top-final-views
 	$(STAGE) $(TOP_BUILD)/close.stamp $(TOP_BUILD)/close.odb \
-	    $(TOP_BUILD)/$(TOP_CLOSE_FROM_$(REV)).odb $(TOP_CLOSE_INPUTS) $(TOP_CLOSE_INPUTS_$(REV)) flow/spurix_cls/close.sh \
+	    $(TOP_BUILD)/hold_buffer.odb $(TOP_CLOSE_INPUTS) $(TOP_BUILD)/hold_buffer.spef flow/spurix_cls/close.sh \
 	    flow/spurix_cls/flat_repair.tcl flow/spurix_cls/flat_restore.tcl flow/spurix_cls/close_views.tcl \
-	    flow/common/vt_swap.tcl \
-	    checks/flat_timing.tcl checks/clock_balance.tcl $(TOP_SHIFT_SDC) $(TOP_CLOSE_LISTS_$(REV)) -- \
-	    env INPUT=$(TOP_BUILD)/$(TOP_CLOSE_FROM_$(REV)).odb OUTPUT=$(TOP_BUILD)/close.odb $(TOP_CLOSE_ENV) \
-	        SHIFT_SDC=$(TOP_SHIFT_SDC) HOLD_MARGIN=3 $(TOP_CLOSE_GUARD_$(REV)) $(TOP_CLOSE_SPEF_$(REV)) \
+	    flow/common/vt_swap.tcl flow/spurix_cls/effective_sdc.tcl \
+	    checks/flat_timing.tcl checks/clock_edges.tcl checks/clock_balance.tcl $(TOP_SHIFT_SDC) \
+	    -- \
+	    env INPUT=$(TOP_BUILD)/hold_buffer.odb OUTPUT=$(TOP_BUILD)/close.odb $(TOP_CLOSE_ENV) \
+	        SHIFT_SDC=$(TOP_SHIFT_SDC) HOLD_MARGIN=3 $(TOP_CLOSE_GUARD_$(REV)) SPEF=$(TOP_BUILD)/hold_buffer.spef \
 	    flow/spurix_cls/close.sh
 
 top-final: top-close top-final-views
@@ -1081,10 +1082,13 @@ flat-timing:
 	exit $$failed
 
 # The check must fail with no SPEF beside the netlists, with the top's SPEF
-# given for the slice, with SPEFs that hold the clock port's net alone, and
-# with no effective SDC of a sign-off run beside the netlists. The netlists
-# are written from the placed databases, in place of sign-off's, and the
-# cases that reach the parasitics read the source SDC.
+# given for the slice, with SPEFs that hold the clock port's net alone, with
+# no effective SDC of a sign-off run beside the netlists, and in shift mode
+# with the kit's views unmended, where the clock gates pass no rising edge.
+# The netlists of the first four cases are written from the placed
+# databases, in place of sign-off's, and the cases that reach the parasitics
+# read the source SDC; the last reads the sign-off runs' netlists and
+# parasitics, and needs both levels' sign-off runs.
 FLAT_CASES    = $(FLAT_BUILD)/cases
 FLAT_NETLISTS = SLICE_NETLIST=$(FLAT_CASES)/netlists/cls_slice.v \
                 TOP_NETLIST=$(FLAT_CASES)/netlists/spurix_cls.v
@@ -1110,6 +1114,10 @@ test-flat-timing:
 	    TOP_SPEF=tests/cases/flat_clock_only_top.spef SLICE_SPEF=tests/cases/flat_clock_only_slice.spef \
 	    $(FLAT_STA) checks/flat_timing.tcl > $(FLAT_CASES)/no_sdc.log 2>&1
 	grep "^FAIL flat timing func ss: no file .*/timing/func/SS/effective.sdc" $(FLAT_CASES)/no_sdc.log
+	! env MODE=shift CORNER=ff KIT_VIEWS=unmended SLICE_NETLIST=$(FLAT_SLICE_RUN)/layout/final.v \
+	    TOP_NETLIST=$(FLAT_TOP_RUN)/layout/final.v \
+	    $(FLAT_STA) checks/flat_timing.tcl > $(FLAT_CASES)/unmended.log 2>&1
+	grep "^FAIL flat timing shift ff: [0-9]* registers see no clock on their active edge" $(FLAT_CASES)/unmended.log
 
 # ==============================================================================
 # Clock balance

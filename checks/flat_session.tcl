@@ -15,8 +15,16 @@ foreach file [list $slice_netlist $top_netlist $slice_spef $top_spef $sdc] {
 # ------------------------------------------------------------------------------
 # Libraries and netlists
 # ------------------------------------------------------------------------------
-source flow/common/asap7.tcl
-read_kit_libs $corner
+# The kit's views with the clock gate's arc mended (flow/common/kit_mend.tcl),
+# so that shift mode is timed through the gates as sign-off times it.
+# KIT_VIEWS=unmended reads them as the kit gives them, for the flat timing
+# check's own test (make test-flat-timing) alone.
+source flow/common/kit_mend.tcl
+if {[info exists ::env(KIT_VIEWS)] && $::env(KIT_VIEWS) eq "unmended"} {
+    read_kit_libs $corner
+} else {
+    read_kit_libs_mended $corner
+}
 
 read_verilog $slice_netlist
 read_verilog $top_netlist

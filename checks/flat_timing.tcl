@@ -78,6 +78,16 @@ if {[file tail $sdc] eq "effective.sdc"} {
 }
 set_propagated_clock [all_clocks]
 
+# Every register must see a clock on the edge that it captures on, or its
+# paths are timed half a period off (checks/clock_edges.tcl).
+source checks/clock_edges.tcl
+set off_edge [registers_off_edge]
+if {[llength $off_edge]} {
+    show [join $off_edge "\n"] 10
+    fail "[llength $off_edge] registers see no clock on their active edge"
+}
+puts "clock edges: every register that case analysis leaves clocked sees its active edge"
+
 # ------------------------------------------------------------------------------
 # Worst paths
 # ------------------------------------------------------------------------------

@@ -89,9 +89,9 @@ R10    With VDD and VSS bumps alternating on     serious   Bumps of each rail ar
        figures, the top reads 3.4 to 3.8% with
        point sources, over its 2.0% share.
 
-R11    At ``ENDPOINTS`` = 384 a slice has about  serious   Each slice has ten balanced chains,       scan shift simulation (not run
-       5,800 to 6,400 core flops, more than                chain 9 for the ring domain, with         yet)
-       seven chains of 800 can hold.                       lengths set from the synthesized count.
+R11    At ``ENDPOINTS`` = 384 a slice has about  serious   Each slice has ten balanced chains,       scan shift simulation (10 of
+       5,800 to 6,400 core flops, more than                chain 9 for the ring domain, with         10 chains shift, both slices
+       seven chains of 800 can hold.                       lengths set from the synthesized count.   and both tops)
 
 R12    The table map is reset to t mod 6, but    minor     The map is reset by a core reset, and a   bench runs ``tables`` and
        the plan also kept tables across a                  write of 6 or 7 is refused.               ``core_reset`` (pass)
@@ -99,10 +99,11 @@ R12    The table map is reset to t mod 6, but    minor     The map is reset by a
        a port for good.
 
 R13    With the ICG test pin held at 1 by case   minor     The flow's SDC leaves ``scan_en`` and     sign-off shift mode hold at FF
-       analysis, OpenSTA passes no clock                   ``test_mode`` free, and the sign-off      (not run yet)
-       through the gate, and the flow leaves               modes set them.
-       shift hold on gated registers
-       unrepaired.
+       analysis, OpenSTA passes no clock                   ``test_mode`` free, and the sign-off      (passes at both levels); flat
+       through the gate, and the flow leaves               modes set them. The flat sessions, which  timing check, whose test fails
+       shift hold on gated registers                       time shift mode with them set, read the   it on the kit's views as they
+       unrepaired.                                         clock gate's view with that arc's         are (17,122 registers with no
+                                                           condition removed, as sign-off does.      rising clock edge, B0)
 
 R14    A single key register that holds its key  minor     ``key_ready`` and ``upd_ready`` come      bench run ``contention``
        on a lost grant makes ``key_ready``                 from registers behind a two-entry         (passes), placement run of the

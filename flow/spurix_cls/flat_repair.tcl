@@ -2,7 +2,7 @@
 # flat_repair.tcl       Hold repaired on the flat netlist, by threshold swaps
 # ==============================================================================
 # Usage: MODE=func|shift CORNER=ss|ff TOP_NETLIST=v TOP_SPEF=spef
-#        SLICE_NETLIST=v SLICE_SPEF=spef SDC=sdc SWAPS=out
+#        SLICE_NETLIST=v SLICE_SPEF=spef SDC=effective.sdc SWAPS=out
 #        HOLD_MARGIN=ps SETUP_MARGIN=ps [SETUP_TABLE=file] [WRITE_SETUP_TABLE=file]
 #        [GUARD_FACTOR=2.0]
 #        sta -no_init -exit flow/spurix_cls/flat_repair.tcl
@@ -88,6 +88,11 @@ if {[llength $missing]} {
 }
 
 set ::clock_tree_built 1
+# An effective SDC (flow/spurix_cls/effective_sdc.tcl) is written in ns, fF
+# and kohm, where the kit's units are ps.
+if {[file tail $sdc] eq "effective.sdc"} {
+    set_cmd_units -time ns -capacitance fF -resistance kohm
+}
 read_sdc $sdc
 set_cmd_units -time ps
 set_propagated_clock [all_clocks]
@@ -269,6 +274,9 @@ proc capture_setup_left {register gained} {
             }
             set slack [expr {[dict get $::setup_table $name] - $::guard_factor * $gained}]
         }
+        if {$slack < $left} {
+            set ::guard_pin [get_full_name $pin]
+        }
         set left [expr {min($left, $slack)}]
     }
     return $left
@@ -350,6 +358,20 @@ proc input_holds {registers} {
 # (flow/spurix_cls/flat_restore.tcl).
 set swaps {}
 set origins {}
+# A clock swap tried and undone, with what refused it, for the log.
+proc refused {side endpoint stage twin gained setup hold_at} {
+    lassign $setup left at
+    set reason [format "gain %.1f ps, setup guard %.1f ps" $gained $left]
+    if {[llength $setup] > 1} {
+        append reason " [lrange $setup 1 end]"
+    }
+    if {$hold_at ne ""} {
+        append reason ", hold at $hold_at"
+    }
+    puts [format "flat repair %s %s: %s %s clock %s -> %s undone: %s" $::mode $::corner $endpoint $side \
+              [get_full_name $stage] [get_property $twin name] $reason]
+}
+
 proc note_swap {cell was twin} {
     set name [db_name [get_full_name $cell]]
     if {![dict exists $::origins $name]} {
@@ -442,10 +464,12 @@ foreach endpoint $endpoints {
                 dict for {pin now} [input_holds $registers] {
                     if {$now < min($hold_margin, [dict get $holds $pin]) - 0.05} {
                         set hold_ok 0
+                        set hold_at [format "%s %.1f ps, was %.1f ps" $pin $now [dict get $holds $pin]]
                         break
                     }
                 }
                 if {$gained <= 0.05 || $setup < $setup_margin || !$hold_ok} {
+                    refused launch $endpoint_name $stage $twin $gained $setup [expr {$hold_ok ? "" : $hold_at}]
                     replace_cell $stage $was
                     break
                 }
@@ -477,17 +501,25 @@ foreach endpoint $endpoints {
                 set after [hold_slack $endpoint]
                 set gained [expr {$after - $stage_start}]
                 set setup 1e9
+                set guard_at ""
                 foreach register $registers {
-                    set setup [expr {min($setup, [capture_setup_left $register $gained])}]
+                    set left [capture_setup_left $register $gained]
+                    if {$left < $setup} {
+                        set guard_at $::guard_pin
+                    }
+                    set setup [expr {min($setup, $left)}]
                 }
                 set hold_ok 1
                 dict for {pin now} [fanout_holds $registers] {
                     if {[dict exists $holds $pin] && $now < min($hold_margin, [dict get $holds $pin]) - 0.05} {
                         set hold_ok 0
+                        set hold_at [format "%s %.1f ps, was %.1f ps" $pin $now [dict get $holds $pin]]
                         break
                     }
                 }
                 if {$after <= $slack + 0.05 || $setup < $setup_margin || !$hold_ok} {
+                    refused capture $endpoint_name $stage $twin [expr {$after - $slack}] "$setup at $guard_at" \
+                        [expr {$hold_ok ? "" : $hold_at}]
                     replace_cell $stage $was
                     break
                 }

@@ -1,7 +1,7 @@
 # ==============================================================================
 # flat_restore.tcl     Setup at SS given back where the flat hold swaps took it
 # ==============================================================================
-# Usage: TOP_NETLIST=v TOP_SPEF=spef SLICE_NETLIST=v SLICE_SPEF=spef SDC=sdc
+# Usage: TOP_NETLIST=v TOP_SPEF=spef SLICE_NETLIST=v SLICE_SPEF=spef SDC=effective.sdc
 #        ORIGINS=file SWAPS=out SETUP_MARGIN=ps
 #        sta -no_init -exit flow/spurix_cls/flat_restore.tcl
 #
@@ -51,6 +51,11 @@ if {[llength $missing]} {
     fail "loaded drivers lack parasitics"
 }
 set ::clock_tree_built 1
+# An effective SDC (flow/spurix_cls/effective_sdc.tcl) is written in ns, fF
+# and kohm, where the kit's units are ps.
+if {[file tail $sdc] eq "effective.sdc"} {
+    set_cmd_units -time ns -capacitance fF -resistance kohm
+}
 read_sdc $sdc
 set_cmd_units -time ps
 set_propagated_clock [all_clocks]

@@ -1,13 +1,13 @@
 # ==============================================================================
-# hold_buffer.tcl        Delay buffers in front of slice inputs, placed and routed
+# hold_buffer.tcl   Delay buffers at the slices' boundary, placed and routed
 # ==============================================================================
 # Usage: INPUT=db OUTPUT=db LOAD=load.tcl BUFFERS=list BUFFER_CELL=cell
 #        THREADS=n [ROUTE_END_ITER=n] openroad hold_buffer.tcl
 #
-# Each line of BUFFERS (flow/spurix_cls/hold_buffer_list.tcl) names a slice
-# input pin and a count: that many buffers are put in a chain between the
-# pin and the net that drives it, so that they delay that slice's input
-# alone, each placed at the pin and then legalized with every other cell
+# Each line of BUFFERS (flow/spurix_cls/hold_buffer_list.tcl) names a pin, a
+# slice's input or a data input of one of the top's registers, and a count:
+# that many buffers are put in a chain between the pin and the net that
+# drives it, so that they delay that pin's input alone, each placed at the pin and then legalized with every other cell
 # locked. The nets whose pins changed are routed again
 # (flow/common/eco_reroute.tcl); every other wire stays.
 
@@ -72,6 +72,6 @@ foreach entry $entries {
     }
 }
 global_connect
-puts "hold_buffer: $made buffers before [llength $entries] slice inputs"
+puts "hold_buffer: $made buffers before [llength $entries] pins"
 eco_reroute $before $report_dir
 write_db $::env(OUTPUT)
