@@ -206,10 +206,14 @@ R25    A stage's FF/SS ratio runs from 0.59 to   serious   The global-route stag
                                                            check judges the result.
 
 R26    Gated registers lose their clock in       minor     Sign-off times registers behind a gate    slice sign-off shift mode,
-       shift mode, where test_mode is held at 1            held open (its clock gates are proved as  runs 46 and 55
-       and OpenSTA passes no edge through the              enables); the flow's own sessions leave
-       ICG.                                                them untimed, as in the slice since run
-                                                           12.
+       shift mode, where test_mode is held at 1            held open (its clock gates are proved as  runs 46 and 55; flat timing
+       and OpenSTA passes no edge through the              enables). The flow's own sessions that    check in shift mode, sign-off
+       ICG.                                                time shift mode (flat repair, flat        runs 107 and 108 (passes), and
+                                                           timing, hand-off views) read the gate's   its test case on the kit's
+                                                           view with the condition of its falling    views as they are (fails)
+                                                           arc removed, as sign-off does; the flat
+                                                           check fails when a register sees no
+                                                           clock on its active edge.
 
 R27    B0 reads 52.0% against 53% with a strip   moderate  Listed as open (section 7.1): 53% needs   own utilization check on the
        of one twentieth.                                   4,483 um2 of cells or an 11.4 um strip.   B0 build
@@ -233,8 +237,8 @@ R30    The slice origin at y 146 um is 32 nm     minor     Ring pins are on M4 a
                                                            places on the M5 and M4 grids.
 
 R31    No transition limit was stated at the     serious   The slice views hold every data input to  slice views of runs 56 and 58;
-       slice pins.                                         120 ps (max_transition), written for      flat timing, sign-off runs 98
-                                                           that slew at setup and a sharp edge at    and 99
+       slice pins.                                         120 ps (max_transition), written for      flat timing, sign-off runs 107
+                                                           that slew at setup and a sharp edge at    and 108 (pass)
                                                            hold; the top's repair and sign-off's
                                                            slew check enforce it. Being scalars,
                                                            the views read more hold than the flat

@@ -230,6 +230,24 @@ No.  Level       Rev  Stage reached     WNS (ps)  TNS (ps)  Hold      Overflow  
                       balance)
 102  spurix_cls  b0   sign-off          +5.3      0.0       +6.0      0         0      3,299 um2   top_close.rst
                       (run 101 final)
+103  spurix_cls  a0   close (verdict    +5.1      n/a       -5.3      n/a       n/a    3,358 um2   top_close.rst
+                      failed, run 96's
+                      balance)
+104  spurix_cls  b0   close (stopped,   n/a       n/a       -0.5      n/a       n/a    3,299 um2   top_close.rst
+                      run 101's
+                      buffers)
+105  spurix_cls  a0   final             -1.8      n/a       +7.2      n/a       0      3,358 um2   top_close.rst
+                      (buffers and
+                      close, run 96's
+                      balance)
+106  spurix_cls  b0   final             -9.0      n/a       +8.2      n/a       0      3,299 um2   top_close.rst
+                      (buffers and
+                      close, run 97's
+                      balance)
+107  spurix_cls  a0   sign-off          +5.1      0.0       +2.4      0         0      3,358 um2   top_close.rst
+                      (run 105 final)
+108  spurix_cls  b0   sign-off          +5.3      0.0       +6.0      0         0      3,299 um2   top_close.rst
+                      (run 106 final)
 ===  ==========  ===  ================  ========  ========  ========  ========  =====  ==========  ==========================
 
 Runs 1 to 4 were made at commit ``119cfa2`` of the flow, run 5 on the flow
@@ -404,3 +422,13 @@ in a scratch folder; its DRC column counts its router's markers. Run 101 is B0's
 delay-buffer stage (its router ended at 0 markers), the close stage, the
 final stage and GDS on run 97's balance database, with the flow of commit
 ``2ffd72f``, and run 102 its full sign-off run, SIGNOFF PASS.
+
+Runs 103 and 104 are close stages with the flat sessions on constraints
+resolved as sign-off resolves them, with the flow of commit ``a03aa2c`` in
+progress: run 103's slack is its verdict's (setup with the views at SS,
+hold flat at SS), and run 104's hold the flat reading at FF in func mode
+before any swap, where it was stopped. Runs 105 and 106 are the
+delay-buffer stage (its router ended at 0 markers in both), the close
+stage, the final stage and GDS, with the flow of commit ``a03aa2c``; their
+slack is the final stage's reading, worst of SS and FF together. Runs 107
+and 108 are their full sign-off runs, both SIGNOFF PASS.

@@ -31,22 +31,22 @@ cls_slice-b0,timed_endpoints,20618
 cls_slice-b0,wire_length_um,290030
 spurix_cls-a0,bench_latency_cycles,19
 spurix_cls-a0,bench_lookups_per_cycle,4
-spurix_cls-a0,cell_area_um2,3357.61
+spurix_cls-a0,cell_area_um2,3357.98
 spurix_cls-a0,core_area_um2,254207
 spurix_cls-a0,die_area_um2,254704
 spurix_cls-a0,excepted_endpoints,546
 spurix_cls-a0,exceptions,18
-spurix_cls-a0,hold_slack_ns,0.002347
+spurix_cls-a0,hold_slack_ns,0.002363
 spurix_cls-a0,max_delays_ns,0.941
 spurix_cls-a0,period_ns,0.941
-spurix_cls-a0,power_mw,334.967
-spurix_cls-a0,setup_slack_ns,0.00511
+spurix_cls-a0,power_mw,334.958
+spurix_cls-a0,setup_slack_ns,0.005134
 spurix_cls-a0,synth_cells,14524
 spurix_cls-a0,timed_endpoints,14870
-spurix_cls-a0,wire_length_um,610649
+spurix_cls-a0,wire_length_um,610650
 spurix_cls-b0,bench_latency_cycles,19
 spurix_cls-b0,bench_lookups_per_cycle,4
-spurix_cls-b0,cell_area_um2,3299.16
+spurix_cls-b0,cell_area_um2,3299.24
 spurix_cls-b0,core_area_um2,246853
 spurix_cls-b0,die_area_um2,247343
 spurix_cls-b0,excepted_endpoints,546

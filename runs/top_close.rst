@@ -4,7 +4,7 @@
 .. =====================================================================
 
 =======================================================================
-Run record: the tops' balance and close stages (runs 96 to 99)
+Run record: the tops' balance and close stages (runs 96 to 108)
 =======================================================================
 
 1 Runs
@@ -46,6 +46,9 @@ The runs:
   top-hold-buffer``), its extraction, the close stage on its database, the
   final stage and GDS, with the flow of commit ``2ffd72f``; run 102 is its full
   sign-off run (section 6).
+- Runs 103 to 108: the flat sessions on constraints resolved as sign-off
+  resolves them, delay buffers in both revisions, and sign-off of both
+  tops again (section 9).
 
 2 The balance stage
 ===================
@@ -324,3 +327,132 @@ buffers) was made again from run 101, and only the latter was checked. No
 ``--release`` run was made. The slices were not built or signed off again:
 runs 79 to 82 stand.
 
+
+9 Constraints as sign-off resolves them (runs 103 to 108)
+==========================================================
+
+9.1 Cause
+---------
+
+B0's last miss (hold -0.5 ps at FF in func mode, from ``scan_in[2]`` to
+slice 0's ``u_event_sender/delta[10]`` SI, sign-off run 102) came from the
+constraints, not the layout. The source SDC takes every port budget from
+the register nearest the mean clock arrival (``at_mean_arrival``). Sign-off
+reads it with the slices' views, so the mean counts the top's registers
+alone, while the close stage's flat sessions read it with every slice
+register in the session and chose another reference. The flat check reads
+sign-off's effective SDC and saw the port path 3.6 ps worse than the close
+stage did.
+
+``flow/spurix_cls/effective_sdc.tcl`` loads the top as sign-off does (one
+corner, the slices' views, the routed extraction with its own divider) and
+writes what the timer holds after reading the source SDC. On sign-off run
+102's database and extraction its func files at SS and FF are identical to
+sign-off's. Its shift files were not, which showed a second fault:
+
+============================  ==================================  ============
+Session (B0, run 102, FF,     Registers with no clock on their    Worst hold
+shift mode, flat)             active edge                         flat
+============================  ==================================  ============
+Kit views as they are         17,122 of 28,198                    +3.2 ps
+Clock gate's arc mended       0                                   -0.5 ps
+============================  ==================================  ============
+
+The kit's clock gate has a falling-only arc from CLK to GCLK with the
+condition ``(ENA) + (!ENA * SE)``. With ``test_mode`` held at 1, OpenSTA
+takes the condition as met and drops the default arcs, so the registers
+behind the 27 gates of the top and 108 of each slice saw a falling edge
+alone. Sign-off times with copies of the views in which that condition is
+removed; ``flow/common/kit_mend.tcl`` writes the same copies (byte for
+byte) from the kit's files, and every flow session that times shift mode
+with the test pins held (the flat sessions, the effective-constraint
+session and the hand-off views) now reads them. Func mode, with SE low and
+ENA free, times the same with either view: the clock balance check on
+sign-off run 102 read -13.0 ps at SS and +14.3 ps at FF with both.
+``checks/clock_edges.tcl`` now fails the flat timing check when a register
+sees no clock on its active edge, and ``make test-flat-timing`` runs the
+check on the kit's views as they are, where it fails with 17,122 registers.
+
+9.2 Runs
+--------
+
+Run 103 (A0) was the close stage on run 96's balance database with the
+effective constraints. Its verdict failed flat hold at SS by 5.3 ps in both
+modes (``u_result_return/received_result[1]`` from slice 0's
+``rs_tag[1]``). The capture clock swaps that had mended it in run 96 were
+refused, since on sign-off's constraints they leave 2.6 ps of setup at
+``g_port[1].u_key_port/head_table[13]`` against the 10 ps guard (the
+repair now logs each refused clock swap with the pin that set its guard).
+Run 104 (B0), the close stage on run 101's buffered database, was stopped
+after its FF session in func mode: the ``scan_in[2]`` path read -0.5 ps
+before any swap and had nothing on the top's side to swap.
+
+Both need delay at the slices' boundary, so the delay-buffer stage now
+runs in both revisions. It lists the pins from four flat sessions (func and
+shift, SS and FF) on effective constraints, and lists a top register's data
+input when its worst path starts inside a slice, and a slice input reached
+from a top port under 3 ps (``PORT_BELOW_PS``), since such a path has no
+register on the top's side and its budget moves with the reference
+register (``scan_in[2]`` read +1.2 ps on B0's balance database). Run 105
+(A0) and run 106 (B0) are the delay-buffer stage, its extraction, the close
+stage, the final stage and GDS on runs 96's and 97's balance databases,
+with the flow of commit ``a03aa2c``. Three earlier starts of B0's buffer
+stage were stopped within minutes while the list's rules were changed.
+
+==================================  ==============================  ==============================
+Item                                A0 (run 105)                    B0 (run 106)
+==================================  ==============================  ==============================
+Pins given buffers                  5 (``received_result[1]``,      43 (slice 0's ``up_data`` and
+                                    ``[13]``, ``[15]``, ``[19]``,   ``scan_in[2]``, slice 1's
+                                    ``[20]``), 5 buffers            ``lk_key[68]``), 58 buffers
+Router markers after the stage      0                               0
+Swaps: views SS, flat, views SS     46, 4, 0                        11, 18, 3
+Flat timing, SS (func and shift)    setup +5.5 ps, hold +2.9 ps     setup +5.3 ps, hold +21.1 ps
+Flat timing, FF (func and shift)    hold +1.8 ps                    hold +2.6 ps
+Clock balance, SS / FF              -27.0 ps / +27.3 ps             -13.0 ps / +14.3 ps
+Views, SS                           setup +5.1 ps, hold +10.2 ps    setup +5.3 ps, hold +21.1 ps
+Views, FF                           hold +2.4 ps                    hold +6.0 ps
+Port registers at SS                -40.7 to +41.6 ps               -43.9 to +42.7 ps
+==================================  ==============================  ==============================
+
+9.3 Sign-off and checks
+-----------------------
+
+Runs 107 (A0, on run 105) and 108 (B0, on run 106) are the full sign-off
+runs, ``signoff run signoff/spurix_cls.toml -D rev=REV -j 7 --record``,
+side by side.
+
+==============================  ==============================  ==============================
+Check                           A0 (runs 105, 107)              B0 (runs 106, 108)
+==============================  ==============================  ==============================
+Sign-off                        SIGNOFF PASS, 29 checks         SIGNOFF PASS, 29 checks
+Setup at SS, hold               +5.1 ps, +2.4 ps                +5.3 ps, +6.0 ps
+Port skew, clock slew at TT     41.6 ps, 50.1 ps                43.9 ps, 48.9 ps
+Cell area, power                3,358.0 um2, 335.0 mW           3,299.2 um2, 333.8 mW
+``make flat-timing``            pass: setup +5.5 ps at SS;      pass: setup +5.3 ps at SS;
+                                hold +2.9 ps at SS, +1.8 ps     hold +21.1 ps at SS, +2.6 ps
+                                at FF, both modes               at FF, both modes
+``make clock-balance``          pass: -27.0 ps at SS, +27.3     pass: -13.0 ps at SS, +14.3
+                                ps at FF (slice 1 both)         ps at FF (slice 1 both)
+``make scan-sim``               10 of 10 chains shift           10 of 10 chains shift
+``make check-own``              pass: SLVT 3.5%, channels       pass: SLVT 4.8%, channels
+                                11.988 um, scan inputs, IR      11.988 um, scan inputs, IR
+                                split (top 1.21%, sum 1.64%)    split (top 1.44%, sum 2.35%)
+``make handoff-check``          pass                            pass
+==============================  ==============================  ==============================
+
+The flat timing row is taken out of ``signoff/pending``: nothing under it
+fails. The hand-offs were made again from runs 105 and 106 with the
+mended views, which changes their shift-mode views and constraints.
+
+9.4 Not run
+-----------
+
+No ``--release`` run was made. The slices were not built or signed off
+again: runs 79 to 82 stand. ``make test-flat-timing`` ran on B0's builds
+(each case fails as it must, the new one with 17,122 registers) and not on
+A0's; ``make test-check-own`` and ``make test-scan-sim`` were not run
+again. The delay-buffer stage's lists at SS
+count 18 ps a buffer, an estimate from the R buffer on A0's
+``received_result[1]`` path (38.9 ps at SS with its wire), not a
+measurement of the buffers placed.

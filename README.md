@@ -11,9 +11,9 @@ ASAP7 at a 941 ps core clock (1.0627 GHz) at SS, in two revisions, A0 and B0.
 
 ![Routed slice, A0, M3 to M6](runs/cls_slice-a0-routed.png)
 
-![Routed top, A0, with its six slices, signed off (run 96, sign-off run 98)](runs/spurix_cls-a0-routed.png)
+![Routed top, A0, with its six slices, signed off (run 105, sign-off run 107)](runs/spurix_cls-a0-routed.png)
 
-![Routed top, B0, with its six slices, signed off (run 101, sign-off run 102)](runs/spurix_cls-b0-routed.png)
+![Routed top, B0, with its six slices, signed off (run 106, sign-off run 108)](runs/spurix_cls-b0-routed.png)
 
 ![Routed slice, B0](runs/cls_slice-b0-routed.png)
 
@@ -24,19 +24,20 @@ behaviour in `doc/interface.rst`, the review findings in
 ## Status
 
 Both levels of both revisions were built from synthesis on the current RTL
-(runs 79 to 90). The tops then took two new stages on their routed
-databases, which change cells' threshold voltages alone (`make
-top-balance`, `make top-close`; `runs/top_close.rst`): the port registers'
-clock arrivals and the slices' clock balance, then setup and hold with the
-views and hold on the flat netlist; B0 also took delay buffers in front of
-slice 0's update data inputs (`make top-hold-buffer`). Both tops were
-signed off again with `--record`: A0 in run 98 and B0 in run 102.
+(runs 79 to 90). The tops then took three stages on their routed databases
+(`runs/top_close.rst`): the port registers' clock arrivals and the slices'
+clock balance (`make top-balance`), delay buffers where hold across the
+slices' boundary misses flat and no swap can mend it (`make
+top-hold-buffer`), and setup and hold with the views and hold on the flat
+netlist (`make top-close`). Every flat session of these stages times
+against the constraints as sign-off resolves them, and shift mode through
+the clock gates as sign-off times it. Both tops were signed off again with
+`--record`: A0 in run 107 and B0 in run 108.
 
-Figures below come from the flow of commit `162334b` (A0 top, run 96, its
-sign-off run 98 and the checks on it; its stages carry the stamps of
-`33ebcfe` too), of `2ffd72f` (B0 top, run 101, and its sign-off run
-102), and of `de9f4cb` (slices rebuilt from synthesis, runs 79 to 82, with the
-slice stages of `719d4b1`):
+Figures below come from the flow of commit `a03aa2c` (tops, runs 105 and
+106, their sign-off runs 107 and 108 and the checks on them) and of
+`de9f4cb` (slices rebuilt from synthesis, runs 79 to 82, with the slice
+stages of `719d4b1`):
 
 - **A0 slice** (run 79, sign-off run 81, `runs/cls_slice-a0-signoff.txt`):
   SIGNOFF PASS, with the figures of runs 69 and 71, which this build
@@ -47,31 +48,24 @@ slice stages of `719d4b1`):
   SIGNOFF PASS, its pins held to A0's layout. Setup +0.9 ps, hold +6.5 ps,
   port skew 12.1 ps, worst drop 0.90%. Utilization 51.1% against 53%
   (pending: the strip of one twentieth leaves too little core).
-- **A0 top** (run 96, sign-off run 98, `runs/spurix_cls-a0-signoff.txt`,
-  `runs/top_close.rst`): SIGNOFF PASS, all 29 checks. Setup +5.1 ps at
-  SS, hold +2.3 ps, port skew 41.8 ps at SS and clock slew 50.1 ps at TT
-  within their limits, DRC, lvs and routing clean, cell area 3,357.6 um2, power
-  335.0 mW. Flat timing passes in both modes at SS and FF (setup +5.5 ps,
-  hold +2.8 ps at SS and +1.9 ps at FF), the clock balance passes (slice 1
-  at -26.8 ps at SS and +27.3 ps at FF, limit 30 ps), and the scan shift
-  simulation (10 of 10 chains) and the own checks pass.
-- **B0 top** (run 101, sign-off run 102, `runs/spurix_cls-b0-signoff.txt`,
-  `runs/top_close.rst`): SIGNOFF PASS, all 29 checks.
-  Setup +5.3 ps at SS, hold +6.0 ps, port skew 43.9 ps at SS (54.7 ps on
-  run 92, against 47.05 ps) and clock slew 48.9 ps at TT within their
-  limits, DRC, lvs and routing clean, cell area 3,299.2 um2 (with 57 delay
-  buffers in front of slice 0's update data inputs), power 333.8 mW. Flat
-  timing passes at SS in both modes (setup +5.3 ps, hold +21.1 ps) and at
-  FF in shift mode (hold +3.2 ps), and misses at FF in func mode by
-  0.5 ps (pending: from `scan_in[2]` to slice 0's
-  `u_event_sender/delta[10]`, which the close stage's flat sessions read
-  at +3.1 ps or more; they read the source constraints, whose port budgets
-  take a register nearest the mean clock arrival as reference, and flat
-  that mean counts the slices' registers too, while the check reads
-  sign-off's effective constraints; the check itself, given the source
-  constraints on the same netlists and extractions, reads +3.1 ps). The clock balance passes
-  (-13.0 ps at SS, +14.3 ps at FF), and the scan shift simulation (10 of
-  10 chains) and the own checks pass.
+- **A0 top** (run 105, sign-off run 107, `runs/spurix_cls-a0-signoff.txt`):
+  SIGNOFF PASS, all 29 checks. Setup +5.1 ps at SS, hold +2.4 ps, port
+  skew 41.6 ps at SS and clock slew 50.1 ps at TT within their limits,
+  DRC, lvs and routing clean, cell area 3,358.0 um2 (with 5 delay buffers
+  before `u_result_return`), power 335.0 mW. Flat timing passes in both
+  modes at SS and FF (setup +5.5 ps, hold +2.9 ps at SS and +1.8 ps at
+  FF), the clock balance passes (slice 1 at -27.0 ps at SS and +27.3 ps
+  at FF, limit 30 ps), and the scan shift simulation (10 of 10 chains) and
+  the own checks pass.
+- **B0 top** (run 106, sign-off run 108, `runs/spurix_cls-b0-signoff.txt`):
+  SIGNOFF PASS, all 29 checks. Setup +5.3 ps at SS, hold +6.0 ps, port
+  skew 43.9 ps at SS and clock slew 48.9 ps at TT within their limits,
+  DRC, lvs and routing clean, cell area 3,299.2 um2 (with 58 delay buffers
+  before slice 0's update data and scan input and slice 1's `lk_key[68]`),
+  power 333.8 mW. Flat timing passes in both modes at SS and FF (setup
+  +5.3 ps, hold +21.1 ps at SS and +2.6 ps at FF), the clock balance
+  passes (slice 1 at -13.0 ps at SS and +14.3 ps at FF), and the scan
+  shift simulation (10 of 10 chains) and the own checks pass.
 
 Figures name their runs; `runs/runs.rst` lists every run and
 `runs/signoff.csv` the recorded sign-off figures.
@@ -83,23 +77,23 @@ Figures name their runs; `runs/runs.rst` lists every run and
 | Die area, slice A0 | <= 22,150 um2 | 22,140 um2 | signoff goals, run 81 |
 | Clock port skew at SS, slice A0 / B0 | <= 47.05 ps | 16.8 ps / 12.1 ps | signoff clocks, runs 81, 82 |
 | Static IR drop, slice A0 / B0 | <= 1.0% | 0.43% / 0.90% | signoff ir, runs 81, 82 |
-| Setup at SS, top A0 / B0 | WNS >= 0 | +5.1 ps / +5.3 ps | signoff slack, runs 98, 102 |
-| Hold, top A0 / B0 | >= 0 | +2.3 ps / +6.0 ps | signoff slack, runs 98, 102 |
-| Clock port skew and clock slew, top A0 / B0 | <= 47.05 ps, <= 60 ps at TT | both pass in both (port skew at SS 41.8 ps / 43.9 ps, clock slew at TT 50.1 ps / 48.9 ps) | signoff clocks, runs 98, 102 |
+| Setup at SS, top A0 / B0 | WNS >= 0 | +5.1 ps / +5.3 ps | signoff slack, runs 107, 108 |
+| Hold, top A0 / B0 | >= 0 | +2.4 ps / +6.0 ps | signoff slack, runs 107, 108 |
+| Clock port skew and clock slew, top A0 / B0 | <= 47.05 ps, <= 60 ps at TT | both pass in both (port skew at SS 41.6 ps / 43.9 ps, clock slew at TT 50.1 ps / 48.9 ps) | signoff clocks, runs 107, 108 |
 | Lookups per cycle, four ports to four slices | >= 3.99 | 4.000 | bench `workload` |
 | Key-to-result latency | <= 22 cycles | 19 | bench `workload` |
 | Slice utilization A0 / B0 | 46% / 53% | 45.1% / 51.1% (both pending) | `make check-own`, runs 79, 80 |
 | SLVT share, slice A0 / slice B0 | <= 25% | 21.0% / 21.0% | `make check-own`, runs 79, 80 |
-| SLVT share, top A0 / B0 | <= 25% | 3.5% / 4.8% | `make check-own`, runs 96, 101 |
-| Static IR drop split, top A0 / B0 | top <= 2.0%, slice and top <= 3.0% | top 1.21% / 1.44%, sum 1.64% / 2.35% | `make check-own`, on runs 98, 102 with 81, 82 |
+| SLVT share, top A0 / B0 | <= 25% | 3.5% / 4.8% | `make check-own`, runs 105, 106 |
+| Static IR drop split, top A0 / B0 | top <= 2.0%, slice and top <= 3.0% | top 1.21% / 1.44%, sum 1.64% / 2.35% | `make check-own`, on runs 107, 108 with 81, 82 |
 | Channels between slices | <= 12 um | 11.988 um (floorplan of run 63) | run 63 |
-| Clock balance, top to each slice copy, SS and FF | within 30 ps | A0 -26.8 ps at SS, +27.3 ps at FF; B0 -13.0 ps at SS, +14.3 ps at FF | `make clock-balance`, on runs 98, 102 |
+| Clock balance, top to each slice copy, SS and FF | within 30 ps | A0 -27.0 ps at SS, +27.3 ps at FF; B0 -13.0 ps at SS, +14.3 ps at FF | `make clock-balance`, on runs 107, 108 |
 | Clock gates in the top | the specification asks for clock gating | 27 ICGs, 1,378 of 2,884 flops | runs 63, 64 |
-| Flat timing | WNS >= 0 | A0: setup +5.5 ps at SS, hold +2.8 ps at SS and +1.9 ps at FF, both modes; B0: setup +5.3 ps at SS, hold +21.1 ps at SS, +3.2 ps at FF in shift, -0.5 ps at FF in func (pending) | `make flat-timing`, on runs 98, 102 |
+| Flat timing | WNS >= 0 | A0: setup +5.5 ps at SS, hold +2.9 ps at SS and +1.8 ps at FF; B0: setup +5.3 ps at SS, hold +21.1 ps at SS and +2.6 ps at FF; both modes | `make flat-timing`, on runs 107, 108 |
 | Cells, slice / top | estimate 25,000 / 14,000 | 25,812 / 14,530 at synthesis | runs 79, 83 |
 | Bench coverage, lines / branches | >= 90% | 100% / 100% | signoff coverage, runs 81, 82 |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 | signoff mutants, run 81 |
-| Scan chains, final slices A0 / B0, final tops A0 / B0 | every chain shifts | 10 of 10 / 10 of 10, 10 of 10 / 10 of 10 | `make scan-sim`, runs 79, 80, 96, 101 |
+| Scan chains, final slices A0 / B0, final tops A0 / B0 | every chain shifts | 10 of 10 / 10 of 10, 10 of 10 / 10 of 10 | `make scan-sim`, runs 79, 80, 105, 106 |
 
 Closed: the specification, reference model and testbench (design, bench,
 coverage and mutants pass at both levels, also with the top's clock gates
@@ -112,22 +106,19 @@ their scan shift simulation, the slice views' input slew limit (120 ps,
 pins, slack on extracted wires in the final stage, the own clock-balance
 check (`make clock-balance`), the clock trim on the routed wires and its
 repeat after the last change to either tree (`make top-balance`), the slice
-abstract as the tops read it, the A0 top's sign-off (run 98, SIGNOFF
-PASS), its flat timing and clock balance, the B0 top's port skew and
-sign-off (run 102, SIGNOFF PASS) and its clock balance, the scan shift
-simulation and the own checks of both final tops, and the tops' hand-offs
-(`make handoff`, passing `make handoff-check`: the abstract leaves the
-notch free and states the L, and the shift views carry the scan arcs).
+abstract as the tops read it, both tops' sign-off (runs 107 and 108,
+SIGNOFF PASS), their flat timing in both modes at SS and FF and their clock
+balance, the scan shift simulation and the own checks of both final tops,
+and the tops' hand-offs (`make handoff`, passing `make handoff-check`: the
+abstract leaves the notch free and states the L, and the shift views carry
+the scan arcs).
 
 Open, with their causes in `signoff/pending`, `runs/` and the design
-review (section 1.1): B0's flat timing at FF in func mode (hold -0.5 ps
-from `scan_in[2]` into slice 0, `runs/top_close.rst`, section 7), which
-the close stage read as met on the source constraints; the slices'
-utilization (A0 45.1%, B0
-51.1% against 53% with a strip of one twentieth, specification section
-7.1); the clock's corner split, since no delay element falls as little
-from SS to FF as the gap does (specification, section 9), which leaves A0's
-balance at -26.8 ps at SS and +27.3 ps at FF; on-chip variation on the
+review (section 1.1): the slices' utilization (A0 45.1%, B0 51.1%
+against 53% with a strip of one twentieth, specification section 7.1); the
+clock's corner split, since no delay element falls as little from SS to FF
+as the gap does (specification, section 9), which leaves A0's balance at
+-27.0 ps at SS and +27.3 ps at FF; on-chip variation on the
 uncommon clock path between the levels (review finding R23), which the
 port budgets pay in full because OpenSTA takes no clock reconvergence
 pessimism off a reference pin's clock path (62.5 ps at FF on the A0 top);
@@ -205,7 +196,9 @@ Stages run by level and revision, each saving a database under
     make slice-abstract REV=a0   # the slice's LEF and SS, FF and TT views from its final database
     make top-place REV=a0        # the top, with the placed slice's views
     make top-route-trim REV=a0   # the top's tree, routing, and the clock trimmed flat on its extraction
-    make top-close REV=a0        # the top's last timing stage: port skew, clock balance and flat hold, by swaps
+    make top-balance REV=a0      # port skew and the slices' clock balance, the last change to either tree
+    make top-hold-buffer REV=a0  # delay buffers where hold across the slices' boundary misses flat
+    make top-close REV=a0        # the top's last timing stage: setup and hold, views and flat, by swaps
     make top-gds REV=a0          # the top's repair, fill and GDS
     make handoff REV=a0          # hand-off views of both levels from their final databases
     make handoff-check REV=a0    # the top's abstract (notch free, L stated) and shift views of a hand-off
@@ -233,4 +226,11 @@ reaches every scan enable without inversion.
     make check-own LEVEL=spurix_cls REV=a0   # top SLVT share, channels, IR drop split, scan inputs
     make test-check-own                      # each own check on its bad input
     make flat-timing REV=a0                  # top and slices timed flat from both sign-off runs (test-flat-timing on bad inputs)
+
+The flat sessions read the kit's sequential views with the clock gate's
+falling-arc condition removed, as sign-off reads them
+(`flow/common/kit_mend.tcl`). With the kit's views as they are, shift
+mode's `test_mode` at 1 lets no rising edge through the gates, and the flat
+check fails on it (17,122 registers of the B0 top with no clock on their
+active edge).
     make clock-balance REV=a0                # top's and each slice copy's port registers, flat at SS and FF (test-clock-balance on bad inputs)
