@@ -1,13 +1,9 @@
 # ==============================================================================
 # clock_edges.tcl          Registers that no clock edge of their own reaches
 # ==============================================================================
-# Sourced by the flat checks after their constraints are read. A register
-# whose clock pin sees no arrival of the edge that it captures on is timed on
-# the other edge, half a period off, or not at all: with the kit's views as
-# they are, shift mode's test_mode held every clock gate's SE high, the
-# timer dropped the gates' rising arc (flow/common/kit_mend.tcl), and 17,122
-# of the flat B0 top's 28,198 registers saw a falling edge alone (sign-off
-# run 102's netlists at FF), while the check still read a slack and passed.
+# A register that sees no clock on its active edge is timed half a period
+# off, or not at all, while the check still reads a slack (shift mode on the
+# kit's unmended clock gate views, flow/common/kit_mend.tcl).
 
 # The edge that a register's clock-to-output arc starts from, or "" for a
 # pin that launches nothing (a clock gate's latch, say).

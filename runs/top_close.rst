@@ -369,7 +369,9 @@ with the test pins held (the flat sessions, the effective-constraint
 session and the hand-off views) now reads them. Func mode, with SE low and
 ENA free, times the same with either view: the clock balance check on
 sign-off run 102 read -13.0 ps at SS and +14.3 ps at FF with both.
-``checks/clock_edges.tcl`` now fails the flat timing check when a register
+With the mended views, the session's shift files at FF on run 102 are
+identical to sign-off's as well. ``checks/clock_edges.tcl`` now fails the
+flat timing check when a register
 sees no clock on its active edge, and ``make test-flat-timing`` runs the
 check on the kit's views as they are, where it fails with 17,122 registers.
 

@@ -1,21 +1,12 @@
 # ==============================================================================
 # kit_mend.tcl              Kit timing views with the clock gate's arc mended
 # ==============================================================================
-# The kit's clock gate (ICGx*) has a falling-only arc from CLK to GCLK whose
-# condition is "(ENA) + (!ENA * SE)". Where the constraints hold SE high, as
-# shift mode's test_mode does, the timer takes that condition as met, uses the
-# conditional arc and drops the default ones, so no rising edge passes the
-# gate and the registers behind it get no clock edge that they capture on.
-# Sign-off times with copies of the kit's views in which that condition is
-# removed; read_kit_libs_mended reads the same copies, written here from the
-# kit's files at each session, so that shift mode is timed through the gates
-# as sign-off times it. In functional mode, with SE low and ENA free, the
-# condition never holds, and both views time alike.
-#
-# The copies go to KIT_MEND_DIR (default build/kit_liberty), each written to
-# a file of its own and renamed into place, since sessions run side by side.
-# A copy in which the condition is not found fails the session: a kit whose
-# view has changed must be read again before it is trusted.
+# The kit's clock gate has a falling-only CLK to GCLK arc with the condition
+# "(ENA) + (!ENA * SE)". With SE held high (shift mode), OpenSTA takes the
+# condition as met and drops the default arcs, so no rising edge reaches
+# the gated registers. Sign-off times with copies that lack the condition,
+# and these are the same copies. Each is written to its own file and renamed
+# into place, since sessions run side by side.
 
 source flow/common/asap7.tcl
 
